@@ -1,0 +1,152 @@
+Weyburn-FHC slice plan
+======================
+
+The slice ``fhc_slice`` compresses the uplink of one eighth of a 100 MHz, 30 kHz carrier for 32 antennas. It projects each subcarrier's antenna vector onto eight tracked beams, packs each beam's resource block (RB) in block floating point, and tracks the beam basis of each bin of four RBs by recursive least-squares subspace tracking (PAST) on the DMRS symbols. It is one flat block in ASAP7, clocked at 1.02 GHz (0.980 ns), with 19 SRAMs. What is seen at the ports is specified in the interface page. This page is the specification of what lies behind them: the arithmetic, the units, the memories, and the floorplan, clocking and power that carry them.
+
+The slice is hardened as one level. The basis bank is read by the lanes and written by the tracker, and its two copies trade roles at each slot, so any partition would cut the 12 basis SRAMs off from one of their users. Timing across a hierarchy of levels therefore does not apply.
+
+Rates
+-----
+
+A 273-RB carrier gives each slice 34 or 35 RBs, so the slice is built for 35 RBs (9 bins, the last of three RBs). A symbol with its cyclic prefix lasts at least 35.68 us, which is 36,390 cycles at 1.02 GHz.
+
+=============================  ===========================  =========================================
+Quantity                       Value                        Derivation
+=============================  ===========================  =========================================
+Vectors per symbol             420 at most                  35 RBs x 12 subcarriers
+Products per vector            256                          32 antennas x 8 beams
+Cycles per vector              ceil(256 / LANES) = 64       one complex product per lane per cycle
+Lane load                      74%                          420 x 64 / 36,390
+Input stream use               6.3%                         4 beats per 64-cycle vector
+Output stream use              3.8%                         29 beats per 768-cycle RB
+Tracker updates per symbol     35                           one per RB of a DMRS symbol
+Update budget                  990 cycles                   35 x 990 = 34,650, 95% of a symbol
+=============================  ===========================  =========================================
+
+Arithmetic
+----------
+
+The reference model (``model/fhc_model.py``) implements everything below, and the RTL matches it bit for bit. Two helper functions are used throughout. round(v, s) adds 2^(s - 1) to v and shifts it right arithmetically by s bits (for s = 0 it returns v). satN(v) clamps v to the range of an N-bit two's-complement number. Every sum is exact, so its order does not matter. Products of complex numbers are full complex products, and conj() negates the imaginary part.
+
+Projection
+~~~~~~~~~~
+
+For each vector, beam sample b is
+
+   z_b = sat16(round(sum over a of conj(W[a][b]) x[a], 15 + PROJ_SHIFT)),
+
+with W the active basis of the vector's bin. The lanes take the 256 products in antenna-major order, product p = 8a + b, ``LANES`` products a cycle. Consecutive products have different beams, so each lane's product goes straight to its beam's accumulator and no adder tree is needed. The exact sum fits in 38 bits.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+For each beam of each RB, the 24 values (I and Q of 12 subcarriers) share the exponent e, the smallest value from 0 to 7 for which every value satisfies -256 <= (v >> e) <= 255. Each mantissa is v >> e, 9 bits. The packing is given in the interface page.
+
+Tracker update
+~~~~~~~~~~~~~~
+
+An update runs projection approximation subspace tracking on one snapshot x of the bin's RB, with the bin's basis W (32 x 8) and the upper triangle of its inverse correlation P (8 x 8). The formats are:
+
+=========  ==========  ======  =========================================
+Quantity   Bits (I/Q)  Format  Use
+=========  ==========  ======  =========================================
+x          16          Q15     snapshot
+W          16          Q15     basis
+y          18          Q14     projection of the snapshot
+h          32          Q24     P y
+d          32          Q24     beta + y^H h, real and positive
+r          18          Q16     1 / mantissa of d, real
+g          18          Q15     gain vector
+e          18          Q15     residual
+P          32          Q24     inverse correlation, upper triangle
+=========  ==========  ======  =========================================
+
+beta_u and beta_inv_u are the registers BETA and BETA_INV (Q16), or 65536 and 65536 while the bin's flag ``p_large`` is set. The steps are:
+
+====  ====================================================================================  ===========
+Step  Operation                                                                             Lane cycles
+====  ====================================================================================  ===========
+1     y[b] = sat18(round(sum over a of conj(W[a][b]) x[a], 16))                               256
+2     h[i] = sat32(round(sum over j of P[i][j] y[j], 14)), with P[i][j] = conj(P[j][i]) for i > j  64
+3     q = Re(sum over b of conj(y[b]) h[b]) (exact, Q38), d = sat to 0..2^31 - 1 of (beta_u << 8) + round(q, 14)   8
+4     e[a] = sat18(round((x[a] << 14) - sum over b of W[a][b] y[b], 14))                     256
+5     g[i] = sat18(round(h[i] r, s + 1)), with s and r from the reciprocal of d              8
+6     T = sat34(round((P[i][j] << 15) - g[i] conj(h[j]), 15)), P'[i][j] = sat32(round(T beta_inv_u, 16)) for i <= j   36
+7     W'[a][b] = sat16(round((W[a][b] << 15) + e[a] conj(g[b]), 15)), written to the shadow copy   256
+====  ====================================================================================  ===========
+
+The product T beta_inv_u in step 6 is the product of a complex T with the real beta_inv_u. If q is negative after step 3, the update is skipped: P is replaced by the identity (diagonal 2^24, the rest zero), W and the fresh bit are left as they are, and ``updates_skipped`` counts it. After step 6, ``p_large`` of the bin is set if the real part of any diagonal entry of P' is at least 2^30 (half range), and cleared otherwise. It makes the next update of the bin use beta = 1, so that P of a bin whose snapshots are zero stops growing before its entries overflow. ``unit_beta`` counts the updates run with the flag set.
+
+Each update reads one copy of the bin's P and writes the other, and a per-bin bit records which copy is current. A skipped update writes the identity into the other copy and flips the bit as well.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal follows the two-step method of "Two-Steps Implementation of Sigmoid Function for Artificial Neural Network in Field Programmable Gate Array" (section "The proposed method"): a second-order function gives a first value, and a small table of differences, indexed by the leading bits of the input, corrects it. Here the function is 1/m for a mantissa m in [1, 2).
+
+Let s be the position of the leading one of d (23 to 30, since d >= beta >= 0.5). The fraction t is the 17 bits below the leading one, t = ((d - 2^s) << 17) >> s, truncated, so m = 1 + t 2^-17. Then
+
+   tt = (t t) >> 17
+   f = 64621 - ((52694 t) >> 17) + ((21457 tt) >> 17)
+   r = min(65536, max(32768, f + D[t >> 10]))
+
+where D is the table of 128 differences. The coefficients are the least-squares fit of 2^16 / m, and D[k] is the mid-range of 2^16 / m - f over segment k, rounded to an integer. ``model/reciprocal_table.py`` computes both and writes the table into ``rtl/fhc_reciprocal_table.sv``. The largest error of r against 2^16 / m is 49 LSB, 8 x 10^-4 relative. With r, 1/d = r 2^(8 - s) in Q0, which gives the shift s + 1 of step 5.
+
+Units
+-----
+
+=====================  ===================================================================================================  ==============
+Unit                   Function                                                                                             Plan (cells)
+=====================  ===================================================================================================  ==============
+``fhc_ingress``        Stream input, packet parsing, slot strobe, two-vector buffer, DMRS snapshot capture and ring          6,000
+``fhc_config``         Registers, load register, status counters and status packets                                        2,500
+``fhc_lanes``          ``LANES`` complex multiply lanes (16 x 16), eight beam accumulators, scaling to 16 bits               18,000
+``fhc_basis_bank``     Twelve basis SRAMs, per-bin copy state, port arbitration, default fill                               3,000
+``fhc_tracker``        Update sequencer, one 32 x 18 complex multiply-accumulate lane, scaling stage, correlation store      17,000
+``fhc_reciprocal``     Reciprocal of d (inside the tracker)                                                                 1,500
+``fhc_quantizer``      Reorder ring, block exponent, mantissas and packing                                                  4,000
+``fhc_egress``         Egress buffer, packet merge, output stream                                                           2,000
+=====================  ===================================================================================================  ==============
+
+The estimates add up to about 54,000 before scan and the clock tree.
+
+Data path
+~~~~~~~~~
+
+The ingress registers each beat, parses headers, and collects four beats into one of two vector buffers. Each vector carries a tag with its RB, subcarrier, symbol, slot and flags, including the first vector of a new slot. The lanes take a full buffer, read the active basis words of the vector's bin, and finish the vector in ``CYCLES_PER_VECTOR`` cycles. They start the next vector in the cycle after the last product of the current one, so a header beat, a configuration packet or a swap never costs them a cycle. The lanes write the eight beam samples of a vector as one 256-bit word into the reorder ring of the quantizer, which holds five RBs. The quantizer keeps the largest magnitude of each beam while an RB is written, then reads the RB back beam by beam, forms the mantissas and packs the bytes into 64-bit beats. The egress writes the beats into its 256-entry buffer and sends whole packets, with status packets from the configuration unit between them.
+
+Tracker
+~~~~~~~
+
+The tracker's lane multiplies a 32-bit complex operand by an 18-bit one every cycle, which covers every step: W and x are 16 bits, P and h are 32, and y, g, e and r are 18. A scaling stage behind the accumulator multiplies by the real beta_inv_u in the same pass, so step 6 stays at 36 cycles. The lane keeps eight accumulators so that a step's sums can interleave. Each dependency between steps 1, 2, 3, 5 and 6 drains the lane pipeline once, and the reciprocal runs during step 4.
+
+The tracker takes the snapshots in ring order. A snapshot slot is released after step 4, the last step that reads x.
+
+Memories
+--------
+
+=============  ====================  =====  ===========================================================================================
+Memory         Macro                 Count  Contents and access
+=============  ====================  =====  ===========================================================================================
+Basis          ``fakeram_256x64``    12     Copies A (SRAMs 0 to 5) and B (6 to 11). Word g = 128 bin + word of a copy is in SRAM g mod 6 of the copy, at address g / 6. The lanes read the active copy, at most three SRAMs a cycle. The tracker and loads reach any SRAM through one port that the lanes override.
+Correlation    ``fakeram_256x128``   2      Copies A and B of each bin's upper triangle, 18 words a bin at address 18 bin + word. Tracker only.
+DMRS ring      ``fakeram_256x128``   3      96 snapshot slots of 8 words, slot v in SRAM v mod 3 at addresses 8 (v / 3) to 8 (v / 3) + 7. Word k of a slot holds antennas 4k to 4k + 3. The ingress writes and the tracker reads, and the writer wins.
+Reorder        ``fakeram7_64x256``   1      Ring of five RBs, one word a subcarrier holding the eight beams (beam b in bits [32b + 31 : 32b]).
+Egress         ``fakeram_256x64``    1      FIFO of 64-bit output beats.
+=============  ====================  =====  ===========================================================================================
+
+Each SRAM sits behind a wrapper (``fhc_sram_256x64``, ``fhc_sram_256x128``, ``fhc_sram_64x256``) that holds chip enable low during scan shift. SRAM clocks are never gated. The project's own simulation models of the three macros (``sim/``) write plainly, because the kit's models OR each write into the old word and the 64x256 has no model.
+
+Basis copies
+~~~~~~~~~~~~
+
+Each bin has an active-copy bit and a fresh bit in the basis bank. The tracker always writes the shadow copy and sets the fresh bit when it writes the last word of an update. It reads the shadow copy in place when the bin is fresh, because step 7 writes a word only after steps 1 and 4 have read it for the last time, and the active copy otherwise. The lanes always have priority, on every SRAM whatever its role, because a shadow copy of one bin shares its SRAMs with the active copy of another bin that the lanes may be reading. A load writes both copies of its word, one after the other.
+
+Clocking, reset and test
+------------------------
+
+There is one clock. In shift mode the same port carries the 100 MHz scan clock. Unit clock gates (``fhc_clock_gate``, an ICG cell) stop the lanes, the tracker and the quantizer while they are idle. Every gate's enable includes the internal reset, so a reset reaches every register whether its unit is busy or not, and test mode forces every gate open.
+
+The raw reset enters a three-flop synchronizer (``fhc_reset_sync``) and is used synchronously, because no ASAP7 scan flop has an asynchronous reset. The second stage clears ``s_axis_tready`` and ``m_axis_tvalid`` one edge before the third stage resets the rest of the logic. After reset the basis bank and the tracker write the default basis and correlation into their SRAMs in 256 cycles before the input opens.
+
+Scan is full. After the floorplan every flop is replaced by an SDFH flop, and after global placement 16 chains of balanced length are stitched by location. The SDFH has only QN, so the chains invert. The stitcher keeps the synchronizer's stages consecutive in the middle of a chain. The scan ports are declared in the RTL, with ``scan_out`` tied low until the chains are stitched.
