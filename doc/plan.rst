@@ -63,17 +63,33 @@ P          32          Q24     inverse correlation, upper triangle
 
 beta_u and beta_inv_u are the registers BETA and BETA_INV (Q16), or 65536 and 65536 while the bin's flag ``p_large`` is set. The steps are:
 
-====  ====================================================================================  ===========
-Step  Operation                                                                             Lane cycles
-====  ====================================================================================  ===========
-1     y[b] = sat18(round(sum over a of conj(W[a][b]) x[a], 16))                               256
-2     h[i] = sat32(round(sum over j of P[i][j] y[j], 14)), with P[i][j] = conj(P[j][i]) for i > j  64
-3     q = Re(sum over b of conj(y[b]) h[b]) (exact, Q38), d = sat to 0..2^31 - 1 of (beta_u << 8) + round(q, 14)   8
-4     e[a] = sat18(round((x[a] << 14) - sum over b of W[a][b] y[b], 14))                     256
-5     g[i] = sat18(round(h[i] r, s + 1)), with s and r from the reciprocal of d              8
-6     T = sat34(round((P[i][j] << 15) - g[i] conj(h[j]), 15)), P'[i][j] = sat32(round(T beta_inv_u, 16)) for i <= j   36
-7     W'[a][b] = sat16(round((W[a][b] << 15) + e[a] conj(g[b]), 15)), written to the shadow copy   256
-====  ====================================================================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Lane cycles
+   * - 1
+     - y[b] = sat18(round(sum over a of conj(W[a][b]) x[a], 16))
+     - 256
+   * - 2
+     - h[i] = sat32(round(sum over j of P[i][j] y[j], 14)), with P[i][j] = conj(P[j][i]) for i > j
+     - 64
+   * - 3
+     - q = Re(sum over b of conj(y[b]) h[b]), exact in Q38, and d = (beta_u << 8) + round(q, 14), clamped to 0 to 2^31 - 1
+     - 8
+   * - 4
+     - e[a] = sat18(round((x[a] << 14) - sum over b of W[a][b] y[b], 14))
+     - 256
+   * - 5
+     - g[i] = sat18(round(h[i] r, s + 1)), with s and r from the reciprocal of d
+     - 8
+   * - 6
+     - T = sat34(round((P[i][j] << 15) - g[i] conj(h[j]), 15)) and P'[i][j] = sat32(round(T beta_inv_u, 16)), for i <= j
+     - 36
+   * - 7
+     - W'[a][b] = sat16(round((W[a][b] << 15) + e[a] conj(g[b]), 15)), written to the shadow copy
+     - 256
 
 The product T beta_inv_u in step 6 is the product of a complex T with the real beta_inv_u. If q is negative after step 3, the update is skipped: P is replaced by the identity (diagonal 2^24, the rest zero), W and the fresh bit are left as they are, and ``updates_skipped`` counts it. After step 6, ``p_large`` of the bin is set if the real part of any diagonal entry of P' is at least 2^30 (half range), and cleared otherwise. It makes the next update of the bin use beta = 1, so that P of a bin whose snapshots are zero stops growing before its entries overflow. ``unit_beta`` counts the updates run with the flag set.
 
@@ -98,11 +114,11 @@ Units
 =====================  ===================================================================================================  ==============
 Unit                   Function                                                                                             Plan (cells)
 =====================  ===================================================================================================  ==============
-``fhc_ingress``        Stream input, packet parsing, slot strobe, two-vector buffer, DMRS snapshot capture and ring          6,000
-``fhc_config``         Registers, load register, status counters and status packets                                        2,500
-``fhc_lanes``          ``LANES`` complex multiply lanes (16 x 16), eight beam accumulators, scaling to 16 bits               18,000
+``fhc_ingress``        Stream input, packet parsing, slot strobe, two-vector buffer, DMRS snapshot capture and ring         6,000
+``fhc_config``         Registers, load register, status counters and status packets                                         2,500
+``fhc_lanes``          ``LANES`` complex multiply lanes (16 x 16), eight beam accumulators, scaling to 16 bits              18,000
 ``fhc_basis_bank``     Twelve basis SRAMs, per-bin copy state, port arbitration, default fill                               3,000
-``fhc_tracker``        Update sequencer, one 32 x 18 complex multiply-accumulate lane, scaling stage, correlation store      17,000
+``fhc_tracker``        Update sequencer, one 32 x 18 complex multiply-accumulate lane, scaling stage, correlation store     17,000
 ``fhc_reciprocal``     Reciprocal of d (inside the tracker)                                                                 1,500
 ``fhc_quantizer``      Reorder ring, block exponent, mantissas and packing                                                  4,000
 ``fhc_egress``         Egress buffer, packet merge, output stream                                                           2,000
@@ -150,3 +166,76 @@ There is one clock. In shift mode the same port carries the 100 MHz scan clock. 
 The raw reset enters a three-flop synchronizer (``fhc_reset_sync``) and is used synchronously, because no ASAP7 scan flop has an asynchronous reset. The second stage clears ``s_axis_tready`` and ``m_axis_tvalid`` one edge before the third stage resets the rest of the logic. After reset the basis bank and the tracker write the default basis and correlation into their SRAMs in 256 cycles before the input opens.
 
 Scan is full. After the floorplan every flop is replaced by an SDFH flop, and after global placement 16 chains of balanced length are stitched by location. The SDFH has only QN, so the chains invert. The stitcher keeps the synchronizer's stages consecutive in the middle of a chain. The scan ports are declared in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The core area is the macro area plus the synthesized cell area, divided by the starting utilization of 0.53. The 19 macros cover 17,708 um2 (13 x 702 um2 for ``fakeram_256x64``, 5 x 1,404 um2 for ``fakeram_256x128`` and 1,556 um2 for ``fakeram7_64x256``). With about 7,000 um2 of cells the core is about 256 um x 182 um at 1.4:1. The outline is taken from the first synthesis and is fixed at RTL freeze.
+
+::
+
+   y=182 +--+-----+-----+-----+-----+------+------+------+------+------+------+
+         |  |DMRS0|DMRS1|DMRS2| P0  |  P1  |  A0  |  A1  |  A2 ...   A5       |
+         |  |     (84 um tall)      |      +------+------+------+------+------+
+         +--+-----+-----+-----+-----+------+                                   |
+   west  | ingress  |      tracker         |     lanes          | quantizer   | east
+   pins  |          |                      |                    | and egress  | pins
+         |          +-----+-----+-----+-----+-----+-----+--+------+  +------+ |
+         | clock    | B0  | B1  | B2  | B3  | B4  | B5  |  |reorder|  |egress| |
+   y=0   +-root-----+-----+-----+-----+-----+-----+-----+--+------+--+------+-+
+        x=0        45                                 181  185   218 239   256
+
+Data flows from west to east: input pins, ingress, lanes, reorder ring, quantizer, egress buffer, output pins. The tracker sits under its own memories (the DMRS ring and the correlation copies) and beside basis copy B, and the lanes sit between basis copies A and B. The macros stand along the north and south core edges in facing pairs, with channels of about 9 um where their pins meet. All fakeram pins are on the west edge on M4, and only the orientations R0 and MY (south row) and MX and R180 (north row) keep those pins horizontal while the clock pin faces the core band. The southwest corner is kept free of macros for the clock root, the reset synchronizer and the scan pins.
+
+=====================  ==========================  ==============================================
+Pins                   Edge                        Reason
+=====================  ==========================  ==============================================
+``clk``                southwest corner            the chip's clock spine ends there
+``rst_n``              west, south end             next to the synchronizer at the clock root
+``s_axis_*``           west                        the input stream comes from the west
+``slot_start``         west                        with the input stream
+``m_axis_*``           east                        the framer sits across the slice row
+``scan_*``             south, west end             beside the clock root
+``test_mode``          south, west end             beside the scan pins
+=====================  ==========================  ==============================================
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the farthest sinks, basis copy A in the northeast, are about 440 um of wire away. Insertion delay must stay within 350 ps and skew within 80 ps at the slow corner, with the SRAM clock pins counted. A stock tree on this die would read about 300 ps in LVT before the trunk, so the tree is budgeted stage by stage.
+
+================================================================  =========
+Stage                                                             SS budget
+================================================================  =========
+Port to root buffer                                               15 ps
+Trunk from the corner to the centre of the sinks, 220 um          80 ps
+Unit clock gates, one level for every sink                        45 ps
+Balanced tree below the gates                                     170 ps
+Margin                                                            40 ps
+================================================================  =========
+
+The trunk runs on M6 and M7 at double width and spacing with SLVT buffers of BUFx12f or larger. Ungated units pass an always-enabled gate of the same cell, so every register sits one gate level below the root. Synthesis clock gates sit only at the leaves. Clock wires are estimated with the resistance of M5 and M7, not the platform's default. The SRAM clock pins are taken off the macro tree and hung on the register tree, and the clock buffers count in the SLVT share.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps at the stock pitch, M7 straps, and an M8 and M9 mesh. Each SRAM's M4 supply stripes are crossed by M5 straps, and M7 straps run over every SRAM. Signals stay on M1 to M7.
+
+The fakeram Liberty charges 2.69 pJ a cycle on the clock pin and 0.13 mW of leakage, 2.87 mW at 1.02 GHz. The sign-off limits add 0.15 mW to each SRAM, so each counts the specification's 3 mW at one access a cycle, and the 19 SRAMs draw 57 mW. With about 30 mW of logic the core carries 1.9 W/mm2 on average and about 4.3 W/mm2 over the basis rows. The IR analysis feeds each rail at bump sites on M9 with a 40 um pitch for each rail, each bump modelled as points along the straps under its pad. The static drop limit is 3% for each rail, and the grid is designed for 2.5% to leave margin for the timing ECO.
+
+Timing
+------
+
+====================  ===========================================================
+Item                  Value
+====================  ===========================================================
+Period                0.980 ns, 0.943 ns in the ECO revision
+Uncertainty           30 ps setup, 10 ps hold
+Derate                5% on cells and nets, early and late, 10% on the SRAMs
+Corners               SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold, TT for power
+Input delay           40% of the period on the west edge (392 ps, then 377 ps)
+Output delay          50% of the period on the east edge (490 ps, then 472 ps)
+SLVT share            at most 25% of cells in both revisions, 15% planned in the base
+====================  ===========================================================
+
+The SRAMs have only a typical view, hence the larger derate. ASAP7 has one set of RC rules, so the slow and fast corners differ only in their cells. The base flow repairs setup toward the ECO period where the SLVT share allows, so that the ECO has little left to close. The ECO rounds resize, swap thresholds, buffer and move cells, up to 3% of the instances, with the macros, pins, clock tree and every flop frozen.
