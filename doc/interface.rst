@@ -76,9 +76,11 @@ Bits       Field             Meaning
 others     reserved          Ignored
 =========  ================  ===============================================
 
-A header with ``rb_count`` of 0 or with ``first_rb + rb_count`` above 35 is malformed. The header is followed by ``rb_count`` x 12 subcarrier vectors in subcarrier order. Each vector is four beats, and beat k (0 to 3) carries antennas 8k to 8k + 7, antenna 8k + n in bits [32n + 31 : 32n] with I in the lower 16 bits. Only the last beat of the packet carries ``tlast``.
+A header with ``rb_count`` of 0 or with ``first_rb + rb_count`` above 35 is malformed and changes neither the slot state nor the strobe. Symbol numbers 14 and 15 are passed through unchecked. The header is followed by ``rb_count`` x 12 subcarrier vectors in subcarrier order. Each vector is four beats, and beat k (0 to 3) carries antennas 8k to 8k + 7, antenna 8k + n in bits [32n + 31 : 32n] with I in the lower 16 bits. Only the last beat of the packet carries ``tlast``.
 
-A symbol packet whose ``tlast`` comes early is truncated. Complete vectors are processed, the rest of the current RB is filled with zero vectors, its RB packet is marked truncated, and the later RBs of the packet are dropped. A symbol packet whose expected last beat has no ``tlast`` is completed normally, and the following beats are discarded through the next ``tlast``. Both cases count as malformed packets.
+A symbol packet whose ``tlast`` comes early is truncated. A partly received vector is discarded. If the ``tlast`` beat does not complete an RB, the rest of that RB is filled with zero vectors and its RB packet is marked truncated. The later RBs of the packet are dropped. A ``tlast`` on the header itself gives one truncated RB of zero vectors at ``first_rb``. Zero vectors count in ``vectors`` and are never snapshots. A symbol packet whose expected last beat has no ``tlast`` is completed normally, and the following beats are discarded through the next ``tlast``. Each such packet counts once as malformed, and the discarded beats count nothing.
+
+A null, configuration or status request packet must be one beat with ``tlast``. A longer one is malformed, is not acted on, and is discarded through its ``tlast``. Reserved bits are ignored.
 
 Configuration write
 ~~~~~~~~~~~~~~~~~~~
@@ -92,13 +94,11 @@ Bits       Field     Meaning
 [255:128]  data      Register value in [159:128], basis word in [191:128], correlation word in [255:128]
 =========  ========  =========================================================
 
-A configuration packet must be one beat with ``tlast``. A longer one is malformed, and is discarded through its ``tlast``.
-
-Register writes take effect in the cycle after the beat is accepted. Vectors already in the slice may be projected with the old or the new value of ``PROJ_SHIFT``, so change it only while no symbol packet is in the slice.
+Register values are taken as unsigned 32-bit numbers. Register writes take effect in the cycle after the beat is accepted. Vectors already in the slice may be projected with the old or the new value of ``PROJ_SHIFT``, so change it only while no symbol packet is in the slice.
 
 A basis word address is ``bin`` x 128 + ``word``, with bin 0 to 11 and word 0 to 127. Word ``word`` holds the coefficients of antenna ``word`` / 4 for beams 2 (``word`` mod 4) in bits [31:0] and 2 (``word`` mod 4) + 1 in bits [63:32]. A correlation word address is ``bin`` x 18 + ``word``, with word 0 to 17. The upper triangle of P is numbered row by row, so entry (i, j) with i <= j has index k = 8i - i(i - 1)/2 + (j - i). Entry k is in word k / 2, in bits [63:0] if k is even and in bits [127:64] if odd. Addresses beyond these ranges are malformed.
 
-Basis and correlation writes are called loads. A load is held in a one-entry load register and written into both copies of the bin by the tracker, between two updates. A load waits for an update in flight to finish, which can take up to 990 cycles, and it never stalls the input stream. A load that arrives while the load register is still occupied is dropped and counted in ``load_drops``. Bit ``load_busy`` of the status packet tells when the register is free. A projection that runs while a load of its bin's basis is written may use the old or the new word.
+Basis and correlation writes are called loads. A load is held in a one-entry load register and written into both copies of the bin by the tracker, between two updates. A load waits for an update in flight to finish, which can take up to 990 cycles, and it never stalls the input stream. A load that arrives while the load register is still occupied is dropped and counted in ``load_drops``. A held load is written before any snapshot that waits when the update in flight ends, and at once if the tracker is idle or disabled. Loads change no active, fresh, correlation-copy or ``p_large`` bit. Bit ``load_busy`` of the status packet tells when the register is free. A projection that runs while a load of its bin's basis is written may use the old or the new word.
 
 Status request
 ~~~~~~~~~~~~~~
@@ -150,6 +150,7 @@ Beat  Bits       Field
 0     [16]       ``load_busy``: the load register is occupied
 0     [17]       ``tracker_busy``: an update is in flight or a snapshot waits
 0     [18]       ``slot_valid``: a slot is in progress
+0     others     zero
 1     [31:0]     ``vectors``: vectors projected
 1     [63:32]    ``rb_packets``: RB packets written to the egress buffer
 2     [31:0]     ``updates``: tracker updates completed, skipped ones included
@@ -176,10 +177,10 @@ Address     Name          Reset    Function
 0           CONTROL       0x1      Bit 0 enables the tracker. With it clear, snapshots are still captured and wait.
 1           BETA          64225    Forgetting factor beta, Q16. Written values are clamped to 32768 to 65536.
 2           BETA_INV      66873    1 / beta, Q16. Written values are clamped to 65536 to 131071.
-3           PROJ_SHIFT    3        Right shift of the beam samples, 0 to 7
+3           PROJ_SHIFT    3        Right shift of the beam samples. Written values are clamped to 7.
 ==========  ============  =======  ======================================================
 
-A register write to any other address is malformed. The registers can't be read back.
+A register write to any other address is malformed. The registers can't be read back. BETA and BETA_INV written while an update runs may take effect in that update or in the next one, so write them while the tracker is idle.
 
 Slots and the basis swap
 ------------------------
@@ -195,7 +196,7 @@ Strobe, then a header with a new slot number             New slot, swap taken
 Strobe, then a header with the slot in progress          ``strobe_errors`` + 1, the strobe is cleared, no swap
 Header with a new slot number and no strobe              ``header_errors`` + 1, new slot, no swap
 Second strobe before the new slot                        No effect
-First symbol header after reset                          Slot starts, no swap, no error
+First symbol header after reset                          Slot starts, no swap, no error. A strobe before it is cleared.
 Strobe during reset                                      Ignored
 =======================================================  ===================================================
 
@@ -203,6 +204,8 @@ Tracker
 -------
 
 Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full is dropped and counted in ``ring_drops``. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
+
+The tracker starts an update within 100 cycles of its snapshot becoming visible when it is idle, leaves at most 16 cycles between two updates, and writes a load within 64 cycles when it is idle.
 
 An update reads the bin's basis from the shadow copy if the bin is fresh and from the active copy if not, and always writes the shadow copy. When its last word is written the bin becomes fresh. The arithmetic of an update is given in the plan.
 
@@ -231,4 +234,4 @@ Reset
 
 Counting from the first rising edge of ``clk`` that samples ``rst_n`` low, ``s_axis_tready`` and ``m_axis_tvalid`` are low after the third edge, and the rest of the slice is reset from the fourth edge on, so no transfer completes in the first cycle of reset. After ``rst_n`` rises, the slice starts writing the default basis and correlation into every SRAM, which takes 256 cycles, and then raises ``s_axis_tready``. In the default basis, W[a][b] is 0x7FFF (just below 1) for a = 4b and 0 otherwise, and the default P is the identity.
 
-After reset the ingress discards input through the first beat with ``tlast``, because an upstream block that was not reset may be in the middle of a packet. A source that restarts together with the slice must send a null packet first. The output starts at a packet boundary. All counters, registers, slot state and pointers return to their reset values, and both copies of every bin hold the default basis, so nothing learned before the reset survives it.
+After reset the ingress discards input through the first beat with ``tlast``, without counting it as malformed, because an upstream block that was not reset may be in the middle of a packet. A source that restarts together with the slice must send a null packet first. The output starts at a packet boundary. All counters, registers, slot state and pointers return to their reset values, and both copies of every bin hold the default basis, so nothing learned before the reset survives it.

@@ -91,7 +91,7 @@ beta_u and beta_inv_u are the registers BETA and BETA_INV (Q16), or 65536 and 65
      - W'[a][b] = sat16(round((W[a][b] << 15) + e[a] conj(g[b]), 15)), written to the shadow copy
      - 256
 
-The product T beta_inv_u in step 6 is the product of a complex T with the real beta_inv_u. If q is negative after step 3, the update is skipped: P is replaced by the identity (diagonal 2^24, the rest zero), W and the fresh bit are left as they are, and ``updates_skipped`` counts it. After step 6, ``p_large`` of the bin is set if the real part of any diagonal entry of P' is at least 2^30 (half range), and cleared otherwise. It makes the next update of the bin use beta = 1, so that P of a bin whose snapshots are zero stops growing before its entries overflow. ``unit_beta`` counts the updates run with the flag set.
+The product T beta_inv_u in step 6 is the product of a complex T with the real beta_inv_u. If q is negative after step 3, the update is skipped: P is replaced by the identity (diagonal 2^24, the rest zero), W and the fresh bit are left as they are, and ``updates_skipped`` counts it. After step 6, ``p_large`` of the bin is set if the real part of any diagonal entry of P' is at least 2^30 (half range), and cleared otherwise. It makes the next update of the bin use beta = 1, so that P of a bin whose snapshots are zero stops growing before its entries overflow. ``unit_beta`` counts every update that starts with the flag set, skipped ones included. A skipped update clears the flag, since the diagonal of the identity lies below 2^30.
 
 Each update reads one copy of the bin's P and writes the other, and a per-bin bit records which copy is current. A skipped update writes the identity into the other copy and flips the bit as well.
 
@@ -106,7 +106,7 @@ Let s be the position of the leading one of d (23 to 30, since d >= beta >= 0.5)
    f = 64621 - ((52694 t) >> 17) + ((21457 tt) >> 17)
    r = min(65536, max(32768, f + D[t >> 10]))
 
-where D is the table of 128 differences. The coefficients are the least-squares fit of 2^16 / m, and D[k] is the mid-range of 2^16 / m - f over segment k, rounded to an integer. ``model/reciprocal_table.py`` computes both and writes the table into ``rtl/fhc_reciprocal_table.sv``. The largest error of r against 2^16 / m is 49 LSB, 8 x 10^-4 relative. With r, 1/d = r 2^(8 - s) in Q0, which gives the shift s + 1 of step 5.
+where D is the table of 128 differences. The coefficients are the least-squares fit of 2^16 / m, and D[k] is the mid-range of 2^16 / m - f over segment k, rounded to an integer. ``model/reciprocal_table.py`` computes both and writes the table into ``rtl/fhc_reciprocal_table.sv``. The largest error of r against 2^16 / m is 49.05 LSB, 8 x 10^-4 relative. With r, 1/d = r 2^(8 - s) in Q0, which gives the shift s + 1 of step 5.
 
 Units
 -----
