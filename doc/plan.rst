@@ -15,10 +15,10 @@ Quantity                       Value                        Derivation
 =============================  ===========================  =========================================
 Vectors per symbol             420 at most                  35 RBs x 12 subcarriers
 Products per vector            256                          32 antennas x 8 beams
-Cycles per vector              ceil(256 / LANES) = 64       one complex product per lane per cycle
-Lane load                      74%                          420 x 64 / 36,390
-Input stream use               6.3%                         4 beats per 64-cycle vector
-Output stream use              3.8%                         29 beats per 768-cycle RB
+Cycles per vector              ceil(256 / LANES) = 86       one complex product per lane per cycle, three lanes
+Lane load                      99.3%                        420 x 86 / 36,390
+Input stream use               4.7%                         4 beats per 86-cycle vector
+Output stream use              2.8%                         29 beats per 1,032-cycle RB
 Tracker updates per symbol     35                           one per RB of a DMRS symbol
 Update budget                  990 cycles                   35 x 990 = 34,650, 95% of a symbol
 =============================  ===========================  =========================================
@@ -124,7 +124,7 @@ Unit                   Function                                                 
 ``fhc_egress``         Egress buffer, packet merge, output stream                                                           2,000
 =====================  ===================================================================================================  ==============
 
-The estimates add up to about 54,000 before scan and the clock tree.
+The estimates add up to about 54,000 before scan and the clock tree. The first synthesis counted 124,583 cells with four lanes, 2.5 times the estimate (the run record of the first synthesis gives the count of each unit). The number of lanes was then set to three, the value in the accepted range of 3 to 5 that comes nearest to the planned 50,000 cells. The lanes then take 86 cycles a vector and run at 99.3% load, so they may never lose a cycle. A header beat, a configuration packet or a swap therefore never stalls them, and the bench measures the sustained rate in the run ``workload``.
 
 Data path
 ~~~~~~~~~

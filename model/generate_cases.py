@@ -24,6 +24,10 @@ FILL_CYCLES = 256
 LOAD_SPACING = 64
 READ_AHEAD = 3
 
+# Start a held update this long before the event that must meet it. The lanes
+# have at most two vectors (172 cycles at three lanes) left when the input idles.
+ENABLE_LEAD = 200
+
 
 def lane_cycles():
     text = PACKAGE.read_text()
@@ -45,6 +49,7 @@ class Case:
         self.slot_valid = False
         self.armed = False
         self.in_flight = None
+        self.waiting_bin = None
         self.cycles = 0
 
     # Commands
@@ -58,6 +63,7 @@ class Case:
     def idle(self, cycles):
         self.events.append(("idle", cycles))
         self.cycles += cycles
+        self.pending = [("enabled", anchor[1] + cycles, anchor[2]) if anchor[0] == "enabled" else anchor for anchor in self.pending]
 
     def strobe(self):
         self.events.append(("strobe",))
@@ -87,6 +93,8 @@ class Case:
     def lead(self, anchor, reference):
         if anchor[0] == "vector":
             return (reference - anchor[1]) * self.period
+        if anchor[0] == "enabled":
+            return anchor[1]
         return 0
 
     def overrun(self, reference):
@@ -109,8 +117,8 @@ class Case:
             if self.pending and self.overrun(self.vectors) > -MARGIN:
                 raise RuntimeError(f"{self.name}: an update may still run at the swap")
             return
-        anchors = [anchor for anchor in self.pending if anchor[0] == "vector"]
-        if len(self.pending) != 1 or len(anchors) != 1 or anchors[0][2] != self.in_flight:
+        anchors = [anchor for anchor in self.pending if anchor[0] in ("vector", "enabled")]
+        if len(self.pending) != 1 or len(anchors) != 1 or anchors[0][-1] != self.in_flight:
             raise RuntimeError(f"{self.name}: the update in flight at the swap is not certain")
         lead = self.lead(anchors[0], self.vectors)
         if lead < START_LATENCY or lead + SWAP_SLACK >= UPDATE_MIN:
@@ -145,6 +153,8 @@ class Case:
             enabled = bool(value & 1)
             if enabled and not self.enabled:
                 self.pending = [("enable",) for anchor in self.pending]
+                if len(self.pending) == 1 and self.waiting_bin is not None:
+                    self.pending = [("enabled", 0, self.waiting_bin)]
             self.enabled = enabled
         self.beat(1, model.config_beat(model.TARGET_REGISTER, address, value))
         self.cycles += 1
@@ -215,6 +225,7 @@ class Case:
             if end <= total:
                 anchor = ("vector", self.vectors + (end // model.BEATS_PER_VECTOR) - 1, bin_number)
                 self.pending.append(anchor if self.enabled else ("waiting",))
+                self.waiting_bin = bin_number
         self.vectors += vectors
         self.cycles += vectors * self.period
         return beats
@@ -309,7 +320,12 @@ def swap_skip():
     case.null()
     case.symbol(20, 0, 4, 5, dmrs=1)
     case.settle()
+
+    # hold the snapshot back, so that the swap surely meets its update at three lanes too
+    case.register(model.REGISTER_CONTROL, 0)
     case.symbol(20, 1, 5, 1, dmrs=1)
+    case.register(model.REGISTER_CONTROL, 1)
+    case.idle(ENABLE_LEAD)
     case.mark_in_flight(1)
     case.strobe()
     case.symbol(21, 0, 4, 5)
@@ -385,14 +401,21 @@ def config():
     case.status()
 
     # meet an update with two basis loads
+    case.register(model.REGISTER_CONTROL, 0)
     case.symbol(0, 7, 12, 1, dmrs=1)
+    case.register(model.REGISTER_CONTROL, 1)
+    case.idle(ENABLE_LEAD)
     case.note("the load waits for the update of bin 3, the second load is dropped")
     case.basis_load(3, 50, random_coefficients(rng, 2, 16384))
     case.basis_load(3, 51, random_coefficients(rng, 2, 16384))
     case.status()
 
     # meet an update with a correlation load
+    case.settle()
+    case.register(model.REGISTER_CONTROL, 0)
     case.symbol(0, 8, 13, 1, dmrs=1)
+    case.register(model.REGISTER_CONTROL, 1)
+    case.idle(ENABLE_LEAD)
     case.note("the correlation load waits for the update of bin 3")
     case.correlation_load(3, 0, [(3 << 23, 0), (1 << 21, -(1 << 21))])
     case.settle()

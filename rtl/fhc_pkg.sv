@@ -2,7 +2,7 @@
 package fhc_pkg;
 
   // projection lanes, 3 to 5
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CYCLES_PER_VECTOR = (256 + LANES - 1) / LANES;
 
   // array sizes
@@ -41,5 +41,17 @@ package fhc_pkg;
   localparam int UPDATE_BUDGET = 990;
   localparam logic signed [31:0] P_IDENTITY = 32'sh0100_0000;
   localparam logic signed [15:0] W_UNIT = 16'sh7FFF;
+
+  // vector tag, most significant field first
+  typedef struct packed {
+    logic [5:0] rb;
+    logic [3:0] subcarrier;
+    logic [3:0] symbol;
+    logic [7:0] slot;
+    logic dmrs;
+    logic truncated;
+    logic swap;
+    logic snapshot;
+  } vector_tag_t;
 
 endpackage

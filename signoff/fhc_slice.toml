@@ -1,0 +1,51 @@
+# Weyburn-FHC slice, base revision at 1.02 GHz
+include = "signoff/fhc_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/fhc_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/fhc_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/fhc_slice/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fhc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhc_slice_shift.sdc"]
+
+# SRAM simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the board reset is asynchronous and enters a three-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer stages are chain links and the reset is held inactive by the tester"
