@@ -28,7 +28,7 @@ Port                Dir    Width  Function
 ``scan_out``        out    16     Scan chain outputs, low until the chains are stitched
 ==================  =====  =====  ==========================================================
 
-A beat is transferred in a cycle where valid and ready are both high at the rising edge. ``s_axis_tready`` never depends on ``s_axis_tvalid`` or on ``m_axis_tready`` in the same cycle, and ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Once ``m_axis_tvalid`` is high, the slice holds it and the beat until the beat is taken.
+A beat is transferred in a cycle where valid and ready are both high at the rising edge. ``s_axis_tready`` falls for a cycle after some beats (the last beat of a vector, a header, and each beat of a snapshot vector takes two cycles), which leaves the input at more than twice the rate that the lanes need. ``s_axis_tready`` never depends on ``s_axis_tvalid`` or on ``m_axis_tready`` in the same cycle, and ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Once ``m_axis_tvalid`` is high, the slice holds it and the beat until the beat is taken.
 
 Number formats
 --------------
@@ -78,7 +78,7 @@ others     reserved          Ignored
 
 A header with ``rb_count`` of 0 or with ``first_rb + rb_count`` above 35 is malformed and changes neither the slot state nor the strobe. Symbol numbers 14 and 15 are passed through unchecked. The header is followed by ``rb_count`` x 12 subcarrier vectors in subcarrier order. Each vector is four beats, and beat k (0 to 3) carries antennas 8k to 8k + 7, antenna 8k + n in bits [32n + 31 : 32n] with I in the lower 16 bits. Only the last beat of the packet carries ``tlast``.
 
-A symbol packet whose ``tlast`` comes early is truncated. A partly received vector is discarded. If the ``tlast`` beat does not complete an RB, the rest of that RB is filled with zero vectors and its RB packet is marked truncated. The later RBs of the packet are dropped. A ``tlast`` on the header itself gives one truncated RB of zero vectors at ``first_rb``. Zero vectors count in ``vectors`` and are never snapshots. A symbol packet whose expected last beat has no ``tlast`` is completed normally, and the following beats are discarded through the next ``tlast``. Each such packet counts once as malformed, and the discarded beats count nothing.
+A symbol packet whose ``tlast`` comes early is truncated. A partly received vector is discarded. If the ``tlast`` beat does not complete an RB, the rest of that RB is filled with zero vectors, starting at the subcarrier of the partial vector, and its RB packet is marked truncated. A ``tlast`` on the last beat of an RB needs no fill. The later RBs of the packet are dropped. A ``tlast`` on the header itself gives one truncated RB of zero vectors at ``first_rb``. Zero vectors count in ``vectors`` and are never snapshots. A symbol packet whose expected last beat has no ``tlast`` is completed normally, and the following beats are discarded through the next ``tlast``. Each such packet counts once as malformed, and the discarded beats count nothing.
 
 A null, configuration or status request packet must be one beat with ``tlast``. A longer one is malformed, is not acted on, and is discarded through its ``tlast``. Reserved bits are ignored.
 
@@ -103,7 +103,7 @@ Basis and correlation writes are called loads. A load is held in a one-entry loa
 Status request
 ~~~~~~~~~~~~~~
 
-A status request makes the slice send one status packet. Status packets and RB packets are never interleaved, but their order on the output is free: a status packet can overtake RB packets of symbols accepted earlier.
+A status request makes the slice send one status packet. The packet holds every count up to the cycle before the request is taken. A request waits in the ingress, and holds the input, until the previous status packet has been handed to the egress, so no request is lost. Status packets and RB packets are never interleaved, but their order on the output is free: a status packet can overtake RB packets of symbols accepted earlier.
 
 Output stream
 -------------
@@ -180,14 +180,14 @@ Address     Name          Reset    Function
 3           PROJ_SHIFT    3        Right shift of the beam samples. Written values are clamped to 7.
 ==========  ============  =======  ======================================================
 
-A register write to any other address is malformed. The registers can't be read back. BETA and BETA_INV written while an update runs may take effect in that update or in the next one, so write them while the tracker is idle.
+A register write to any other address is malformed. The registers can't be read back. An update takes BETA and BETA_INV when it starts and holds them to its end.
 
 Slots and the basis swap
 ------------------------
 
 Each bin of four RBs (bin = RB / 4) has two copies of its basis. The lanes project with the active copy, and the tracker writes every new basis into the other, the shadow copy. A bin whose shadow copy holds a newer basis is fresh. The copies trade roles only at a slot boundary.
 
-A pulse on ``slot_start`` arms the swap. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``.
+A pulse on ``slot_start`` arms the swap. The strobe is judged when the ingress takes the header from its input register, so a strobe at least two cycles before the header's transfer always arms that header. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``.
 
 =======================================================  ===================================================
 Case                                                     Outcome
@@ -203,7 +203,7 @@ Strobe during reset                                      Ignored
 Tracker
 -------
 
-Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full is dropped and counted in ``ring_drops``. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
+Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full (96 snapshots taken and not yet released by the tracker) is dropped and counted in ``ring_drops``. With three lanes the tracker finishes an update in less time than an RB takes, so the ring fills only while the tracker is disabled. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
 
 The tracker starts an update within 100 cycles of its snapshot becoming visible when it is idle, leaves at most 16 cycles between two updates, and writes a load within 64 cycles when it is idle.
 

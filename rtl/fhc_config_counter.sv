@@ -12,9 +12,9 @@ module fhc_config_counter #(
   logic [WIDTH-1:0] count_next;
   logic             saturated;
 
-  // Build a single step from one AND per bit, so the carry of a wide counter
-  // is a balanced tree instead of a ripple.
-  if (STEP_WIDTH == 1) begin : g_increment
+  // Give every bit its own AND of the bits below, so the carry is a tree
+  // instead of a ripple.
+  if ((STEP_WIDTH == 1) && (WIDTH <= 16)) begin : g_increment
     logic [WIDTH-1:0] carry;
 
     for (genvar i = 0; i < WIDTH; i++) begin : g_bit
@@ -27,6 +27,26 @@ module fhc_config_counter #(
 
     assign count_next = count ^ carry;
     assign saturated = &count;
+  end else if (STEP_WIDTH == 1) begin : g_split
+    logic [15:0]       low;
+    logic [WIDTH-17:0] high;
+    logic              low_full;
+
+    assign low = count[15:0];
+    assign high = count[WIDTH-1:16];
+
+    // Keep the carry out of the lower half in a register, so a wide counter
+    // needs no carry chain across both halves.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        low_full <= 1'b0;
+      end else if ((step != '0) & ~saturated) begin
+        low_full <= low == 16'hFFFE;
+      end
+    end
+
+    assign count_next = {high + (WIDTH - 16)'(low_full), low + 16'd1};
+    assign saturated = low_full & (&high);
   end else begin : g_add
     logic [WIDTH:0] sum;
 

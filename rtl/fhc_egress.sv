@@ -57,7 +57,7 @@ module fhc_egress
   logic       buffer_full;
   logic [1:0] queue_count;
   logic       read_pending;
-  logic       read_issue;
+  logic       buffer_read;
   logic       can_write;
   logic       write_beat;
   logic       beat_last;
@@ -85,8 +85,8 @@ module fhc_egress
   end
 
   // Reads of the buffer come first, so the output streams at one beat a cycle.
-  assign read_issue = ~buffer_empty & ({1'b0, queue_count} + {2'b0, read_pending} < 3'(QUEUE_DEPTH));
-  assign can_write = ~read_issue & ~buffer_full;
+  assign buffer_read = ~buffer_empty & ({1'b0, queue_count} + {2'b0, read_pending} < 3'(QUEUE_DEPTH));
+  assign can_write = ~buffer_read & ~buffer_full;
   assign rb_ready = (source == RB) & can_write;
   assign status_ready = (source == STATUS) & can_write;
   assign write_beat = (rb_valid & rb_ready) | (status_valid & status_ready);
@@ -109,16 +109,16 @@ module fhc_egress
         fill <= fill + 9'd1;
         buffer_empty <= 1'b0;
         buffer_full <= fill == 9'd255;
-      end else if (read_issue) begin
+      end else if (buffer_read) begin
         fill <= fill - 9'd1;
         buffer_empty <= fill == 9'd1;
         buffer_full <= 1'b0;
       end
-      read_pending <= read_issue;
+      read_pending <= buffer_read;
       if (write_beat) begin
         write_pointer <= write_pointer + 8'd1;
       end
-      if (read_issue) begin
+      if (buffer_read) begin
         read_pointer <= read_pointer + 8'd1;
       end
     end
@@ -130,7 +130,7 @@ module fhc_egress
   fhc_sram_256x64 u_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (write_beat | read_issue),
+    .enable     (write_beat | buffer_read),
     .write      (write_beat),
     .address    (write_beat ? write_pointer : read_pointer),
     .write_data (write_data),

@@ -151,7 +151,9 @@ module fhc_ingress
   logic [1:0]   write_bank;
   logic [4:0]   write_row;
   logic [1:0]   read_bank;
+  logic [1:0]   read_bank_next;
   logic [4:0]   read_row;
+  logic [4:0]   read_row_next;
   logic         ring_full;
   logic         ring_write;
   logic [2:0]   ring_write_word;
@@ -191,7 +193,6 @@ module fhc_ingress
 
   assign take = beat_valid & can_take;
   assign vector_take = take & (state == VECTOR);
-  assign fill_write = (state == FILL) & ~tail_full;
   assign vector_complete = (vector_take & last_beat_of_vector) | fill_write;
   assign allocate = vector_take & last_beat_of_vector & snapshot_write;
 
@@ -267,7 +268,11 @@ module fhc_ingress
           rb_next = header_first_rb;
           rbs_left_next = header_rb_count - 6'd1;
           packet_dmrs_next = header_dmrs;
-          state_next = beat_last ? FILL : VECTOR;
+          if (beat_last) begin
+            state_next = FILL;
+          end else begin
+            state_next = VECTOR;
+          end
         end else if (header_take & header_malformed & ~beat_last) begin
           state_next = DISCARD;
         end
@@ -369,13 +374,29 @@ module fhc_ingress
   // tail buffer
   logic [3:0][255:0] tail_data;
   logic [255:0]      tail_write_data;
+  logic [3:0]        slot_write;
   vector_tag_t       tail_tag;
 
   assign tail_write_data = fill_write ? 256'd0 : beat_data;
 
+  // Copy the beat register into the next free slot in every cycle, taken or
+  // not, so the wide enables come straight from registers. The slot only
+  // counts once its beat is taken.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      fill_write <= 1'b0;
+      slot_write <= 4'd0;
+    end else begin
+      fill_write <= (state_next == FILL) & ~tail_full_next;
+      for (int k = 0; k < 4; k++) begin
+        slot_write[k] <= (state_next == VECTOR) & ~tail_full_next & (beat_next == 2'(k));
+      end
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_tail
     always_ff @(posedge gated_clk) begin
-      if ((vector_take & (beat == 2'(k))) | fill_write) begin
+      if (slot_write[k] | fill_write) begin
         tail_data[k] <= tail_write_data;
       end
     end
@@ -473,6 +494,19 @@ module fhc_ingress
 
   assign snapshot_started = vector_start & head_tag.snapshot;
 
+  always_comb begin
+    read_bank_next = read_bank;
+    read_row_next = read_row;
+    if (snapshot_release) begin
+      if (read_bank == 2'd2) begin
+        read_bank_next = 2'd0;
+        read_row_next = read_row + 5'd1;
+      end else begin
+        read_bank_next = read_bank + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       ring_count <= 7'd0;
@@ -492,36 +526,33 @@ module fhc_ingress
           write_bank <= write_bank + 2'd1;
         end
       end
-      if (snapshot_release) begin
-        if (read_bank == 2'd2) begin
-          read_bank <= 2'd0;
-          read_row <= read_row + 5'd1;
-        end else begin
-          read_bank <= read_bank + 2'd1;
-        end
-      end
+      read_bank <= read_bank_next;
+      read_row <= read_row_next;
     end
   end
 
   assign snapshot_ready = ring_visible != 7'd0;
 
-  // RB of every ring slot
+  // Track the current RB in the free slot at the write pointer, so the wide
+  // enables need no decision of this cycle. The slot keeps its RB once taken.
   logic [2:0][5:0] slot_rb [32];
   logic [2:0][5:0] head_row_rb;
 
   always_ff @(posedge gated_clk) begin
-    if (allocate) begin
+    if (~ring_full) begin
       slot_rb[write_row][write_bank] <= rb;
     end
   end
 
-  assign head_row_rb = slot_rb[read_row];
+  // Read the head slot's RB through the next pointer into a register. A slot
+  // becomes visible cycles after its RB stops changing.
+  assign head_row_rb = slot_rb[read_row_next];
 
-  always_comb begin
-    case (read_bank)
-      2'd0:    snapshot_rb = head_row_rb[0];
-      2'd1:    snapshot_rb = head_row_rb[1];
-      default: snapshot_rb = head_row_rb[2];
+  always_ff @(posedge gated_clk) begin
+    case (read_bank_next)
+      2'd0:    snapshot_rb <= head_row_rb[0];
+      2'd1:    snapshot_rb <= head_row_rb[1];
+      default: snapshot_rb <= head_row_rb[2];
     endcase
   end
 

@@ -31,10 +31,11 @@ module fhc_lanes
   output logic          count_vector
 );
 
-  // basis words per cycle, antennas per cycle, product of the last cycle
+  // words and antennas a cycle, first product of the last cycle, beams between a lane's turns
   localparam int WORDS = (LANES + 1) / 2;
   localparam int ANTENNAS_PER_CYCLE = ((BEAMS % LANES) == 0) ? 1 : 2;
   localparam int LAST_FIRST_PRODUCT = 256 - LANES;
+  localparam int BEAM_STEP = LANES & -LANES;
 
   // first SRAM and address of a bin's word 0 (word g of a copy is at g / 6 in SRAM g % 6)
   function automatic logic [2:0] bin_sram(input logic [3:0] bin);
@@ -145,7 +146,13 @@ module fhc_lanes
 
   assign last_product = 9'(issue_product) + 9'(LANES - 1);
   assign fetch_antenna = (last_product > 9'd255) ? 5'd31 : last_product[7:3];
-  assign fetch_sample = vector_data[32 * fetch_antenna +: 32];
+
+  always_comb begin
+    fetch_sample = 32'd0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      fetch_sample = fetch_sample | (vector_data[32 * a +: 32] & {32{fetch_antenna == 5'(a)}});
+    end
+  end
 
   // vector state: the tag and shift of the vector being issued, then of the one finishing
   vector_tag_t issue_tag;
@@ -211,20 +218,31 @@ module fhc_lanes
   // stage 3: lane operands
   logic [LANES-1:0][31:0] coefficient;
   logic [LANES-1:0][31:0] sample;
+  logic                   odd_product_2;
+
+  // A cycle starts on an odd product only when LANES is odd
+  assign odd_product_2 = ((LANES % 2) == 1) & product_2[0];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       logic [3:0] lane_offset;
       logic [3:0] lane_sram;
-      logic [3:0] lane_beam;
-      lane_offset = 4'(product_2[0]) + 4'(i);
+      logic [3:0] lane_position;
+      logic [63:0] word;
+      lane_offset = 4'(odd_product_2) + 4'(i);
       lane_sram = 4'(sram_2) + (lane_offset >> 1);
       if (lane_sram >= 4'd6) begin
         lane_sram = lane_sram - 4'd6;
       end
-      coefficient[i] = basis_lane_data[64 * lane_sram + 32 * 32'(lane_offset[0]) +: 32];
-      lane_beam = 4'(product_2[2:0]) + 4'(i);
-      if ((lane_beam < 4'd8) & (4'(product_2[2:0]) + 4'(LANES - 1) >= 4'd8)) begin
+      word = 64'd0;
+      for (int k = 0; k < 6; k++) begin
+        word = word | (basis_lane_data[64 * k +: 64] & {64{lane_sram == 4'(k)}});
+      end
+      coefficient[i] = lane_offset[0] ? word[63:32] : word[31:0];
+
+      // lanes ahead of an antenna boundary take the previous antenna
+      lane_position = 4'(product_2[2:0]) + 4'(i);
+      if ((lane_position < 4'd8) & (4'(product_2[2:0]) + 4'(LANES - 1) >= 4'd8)) begin
         sample[i] = previous_sample_2;
       end else begin
         sample[i] = sample_2;
@@ -271,7 +289,8 @@ module fhc_lanes
     last_4 <= last_3;
   end
 
-  // route each lane to its beam, and mark each beam's first product
+  // Route each lane to its beam and mark each beam's first product. Lane i
+  // only meets beams i + LANES c (mod 8), so only those routes are built.
   logic [BEAMS-1:0][LANES-1:0] route;
   logic [BEAMS-1:0]            first;
   logic [BEAMS-1:0][LANES-1:0] route_next;
@@ -283,7 +302,7 @@ module fhc_lanes
     for (int i = 0; i < LANES; i++) begin
       logic [8:0] lane_product;
       lane_product = 9'(product_4) + 9'(i);
-      for (int b = 0; b < BEAMS; b++) begin
+      for (int b = i % BEAM_STEP; b < BEAMS; b += BEAM_STEP) begin
         if (valid_4 & (lane_product <= 9'd255) & (lane_product[2:0] == 3'(b))) begin
           route_next[b][i] = 1'b1;
           first_next[b] = first_next[b] | (lane_product < 9'd8);
@@ -309,7 +328,7 @@ module fhc_lanes
   // Start each beam's sum at half an output LSB, so the final shift rounds.
   logic signed [37:0] round_half;
 
-  assign round_half = 38'sd1 <<< (5'd14 + 5'(issue_shift));
+  assign round_half = 38'sd16384 <<< issue_shift;
 
   // beam accumulators, exact
   logic signed [37:0] sum_i [BEAMS];
@@ -342,22 +361,17 @@ module fhc_lanes
   end
 
   // scale to 16 bits and saturate
-  function automatic logic [15:0] saturate(input logic signed [37:0] value, input logic [4:0] shift);
-    logic signed [37:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 38'sd32767) begin
-      saturate = 16'h7FFF;
-    end else if (shifted < -38'sd32768) begin
-      saturate = 16'h8000;
-    end else begin
+  function automatic logic [15:0] saturate(input logic [22:0] value, input logic [2:0] shift);
+    logic signed [22:0] shifted;
+    shifted = $signed(value) >>> shift;
+    if (shifted[22:15] == {8{shifted[22]}}) begin
       saturate = shifted[15:0];
+    end else begin
+      saturate = shifted[22] ? 16'h8000 : 16'h7FFF;
     end
   endfunction
 
-  logic [4:0] output_shift;
-  logic       capture;
-
-  assign output_shift = 5'd15 + 5'(finish_shift);
+  logic capture;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -372,8 +386,8 @@ module fhc_lanes
   always_ff @(posedge gated_clk) begin
     if (capture) begin
       for (int b = 0; b < BEAMS; b++) begin
-        beam_data[32 * b +: 16] <= saturate(sum_i[b], output_shift);
-        beam_data[32 * b + 16 +: 16] <= saturate(sum_q[b], output_shift);
+        beam_data[32 * b +: 16] <= saturate(sum_i[b][37:15], finish_shift);
+        beam_data[32 * b + 16 +: 16] <= saturate(sum_q[b][37:15], finish_shift);
       end
     end
   end

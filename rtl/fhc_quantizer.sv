@@ -251,8 +251,16 @@ module fhc_quantizer
   end
 
   // read pipeline: the beam's sample, then its two mantissas
+  logic [31:0]  beam_sample;
   logic [31:0]  sample;
   logic [247:0] mantissas;
+
+  always_comb begin
+    beam_sample = 32'd0;
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_sample = beam_sample | (ram_read_data[32 * b +: 32] & {32{beam == 3'(b)}});
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -272,7 +280,7 @@ module fhc_quantizer
   // beam's block lands behind the last 32 bits of the even beam before it.
   always_ff @(posedge gated_clk) begin
     if (fetch_valid) begin
-      sample <= ram_read_data[32 * beam +: 32];
+      sample <= beam_sample;
     end
     if (sample_valid) begin
       mantissas <= {mantissas[229:0], mantissa(sample[15:0], beam_exponent), mantissa(sample[31:16], beam_exponent)};

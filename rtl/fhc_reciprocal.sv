@@ -15,8 +15,8 @@ module fhc_reciprocal
   localparam logic signed [17:0] K1 = 18'sd52694;
   localparam logic signed [17:0] K2 = 18'sd21457;
 
-  logic [5:0]  valid;
-  logic [2:0]  offset [6];
+  logic [6:0]  valid;
+  logic [2:0]  offset [7];
   logic [16:0] t;
   logic [6:0]  segment [2:3];
   logic [35:0] square_sum;
@@ -29,8 +29,8 @@ module fhc_reciprocal
   logic [16:0] linear;
   logic [16:0] quadratic;
   logic signed [18:0] first_value;
+  logic signed [10:0] table_difference;
   logic signed [18:0] corrected;
-  logic signed [18:0] corrected_delayed;
   logic signed [19:0] total;
 
   // Move the valid flag and s - 23 along the stages
@@ -38,12 +38,12 @@ module fhc_reciprocal
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= {valid[4:0], d_valid};
+      valid <= {valid[5:0], d_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage < 6; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       offset[stage] <= offset[stage-1];
     end
   end
@@ -99,7 +99,7 @@ module fhc_reciprocal
     linear <= product[33:17];
   end
 
-  // Form K2 tt and the first value plus the table difference
+  // Form K2 tt, the first value and the table difference
   fhc_tracker_multiplier #(.A_WIDTH(18)) u_quadratic (
     .clk    (clk),
     .a      ({1'b0, tt}),
@@ -110,21 +110,22 @@ module fhc_reciprocal
     .carry  (quadratic_carry)
   );
 
-  assign first_value = signed'({1'b0, C0}) - signed'({2'b0, linear});
-
   always_ff @(posedge clk) begin
-    corrected <= first_value + 19'(difference(segment[3]));
+    first_value <= signed'({1'b0, C0}) - signed'({2'b0, linear});
+    table_difference <= difference(segment[3]);
   end
 
   always_ff @(posedge clk) begin
     logic [35:0] product;
     product = quadratic_sum + quadratic_carry;
     quadratic <= product[33:17];
-    corrected_delayed <= corrected;
+    corrected <= first_value + 19'(table_difference);
   end
 
-  // Add the second-order term and clamp to 32768 .. 65536
-  assign total = 20'(corrected_delayed) + signed'({3'b0, quadratic});
+  // Add the second-order term, then clamp to 32768 .. 65536
+  always_ff @(posedge clk) begin
+    total <= 20'(corrected) + signed'({3'b0, quadratic});
+  end
 
   always_ff @(posedge clk) begin
     if (total > 20'sd65536) begin
@@ -136,7 +137,7 @@ module fhc_reciprocal
     end
   end
 
-  assign r_valid = valid[5];
-  assign s_offset = offset[5];
+  assign r_valid = valid[6];
+  assign s_offset = offset[6];
 
 endmodule

@@ -239,14 +239,15 @@ module fhc_tracker
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       bin <= '0;
+      copy_current <= 1'b0;
     end else if (start) begin
       bin <= snapshot_rb[5:2];
+      copy_current <= copy[snapshot_rb[5:2]];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      copy_current <= copy[snapshot_rb[5:2]];
       beta_update <= p_large[snapshot_rb[5:2]] ? 18'd65536 : beta;
       beta_inv_update <= p_large[snapshot_rb[5:2]] ? 18'd65536 : beta_inv;
     end

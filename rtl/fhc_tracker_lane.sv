@@ -41,7 +41,9 @@ module fhc_tracker_lane
 
   localparam int PRODUCT = 51;
   localparam int ACCUMULATOR = 54;
-  localparam int ROUNDED = 41;
+  localparam int LOW = 27;
+  localparam int HIGH = ACCUMULATOR - LOW;
+  localparam int ROUNDED = 40;
   localparam int SCALED = 52;
 
   // operand registers
@@ -81,28 +83,57 @@ module fhc_tracker_lane
   logic                      product_valid;
   lane_tag_t                 product_tag;
 
-  logic signed [ACCUMULATOR-1:0] accumulator_re [2];
-  logic signed [ACCUMULATOR-1:0] accumulator_im [2];
-  logic signed [ACCUMULATOR-1:0] base_re;
-  logic signed [ACCUMULATOR-1:0] base_im;
+  logic [LOW-1:0]                low_re [2];
+  logic [LOW-1:0]                low_im [2];
+  logic [LOW-1:0]                base_low_re;
+  logic [LOW-1:0]                base_low_im;
+  logic                          carry_re;
+  logic                          carry_im;
+  logic [HIGH-1:0]               high_re [2];
+  logic [HIGH-1:0]               high_im [2];
+  logic [HIGH-1:0]               base_high_re;
+  logic [HIGH-1:0]               base_high_im;
+  logic [HIGH-1:0]               high_product_re;
+  logic [HIGH-1:0]               high_product_im;
+  logic [HIGH-1:0]               high_half;
+  logic [1:0]                    high_keep_re;
+  logic [1:0]                    high_keep_im;
+  logic                          high_valid;
+  lane_tag_t                     high_tag;
+  logic                          high_coarse;
+  logic [2:0]                    high_fine;
+  logic [LOW-1:0]                finished_low_re;
+  logic [LOW-1:0]                finished_low_im;
   logic                          sum_valid;
   lane_tag_t                     sum_tag;
 
-  logic [4:0]                    shift;
+  logic [1:0]                    keep_re;
+  logic [1:0]                    keep_im;
+  logic [10:0]                   next_half_bit;
+  logic [10:0]                   half_bit;
+  logic                          coarse;
+  logic [2:0]                    fine;
+  logic                          sum_coarse;
+  logic [2:0]                    sum_fine;
+  logic [ACCUMULATOR-1:0]        half;
   logic signed [ACCUMULATOR-1:0] total_re;
   logic signed [ACCUMULATOR-1:0] total_im;
-  logic signed [ROUNDED-1:0]     fraction_re;
-  logic signed [ROUNDED-1:0]     fraction_im;
+  logic signed [ROUNDED-1:0]     coarse_re;
+  logic signed [ROUNDED-1:0]     coarse_im;
   logic signed [ROUNDED-1:0]     rounded_re;
   logic signed [ROUNDED-1:0]     rounded_im;
   logic                          rounded_valid;
   lane_tag_t                     rounded_tag;
-  logic                          rounded_negative;
+  logic                          rounded_below_half;
 
   logic signed [ROUNDED:0]       d_sum;
   logic                          d_sum_valid;
   logic                          d_sum_negative;
 
+  logic signed [33:0]            correlation_re;
+  logic signed [33:0]            correlation_im;
+  logic                          correlation_valid;
+  logic [5:0]                    correlation_index;
   logic [SCALED-1:0]             scale_re_sum;
   logic [SCALED-1:0]             scale_re_carry;
   logic [SCALED-1:0]             scale_im_sum;
@@ -113,10 +144,6 @@ module fhc_tracker_lane
   logic signed [SCALED-1:0]      scaled_im;
   logic                          scaled_valid;
   logic [5:0]                    scaled_index;
-  logic signed [36:0]            scaled_rounded_re;
-  logic signed [36:0]            scaled_rounded_im;
-  logic                          scaled_rounded_valid;
-  logic [5:0]                    scaled_rounded_index;
 
   // Saturate a rounded value to a width of 16, 18, 32 or 34 bits
   function automatic logic signed [33:0] saturate(input logic signed [ROUNDED-1:0] value, input int width);
@@ -250,63 +277,135 @@ module fhc_tracker_lane
     end
   end
 
-  // Accumulate
+  // Decide the accumulator and rounding controls a stage early
+  // Registered copies cut the fan-out of the first and select bits into the adders.
+  always_ff @(posedge clk) begin
+    keep_re[0] <= !merge_tag.first && !merge_tag.accumulator;
+    keep_re[1] <= !merge_tag.first && merge_tag.accumulator;
+    keep_im[0] <= !merge_tag.first && !merge_tag.accumulator;
+    keep_im[1] <= !merge_tag.first && merge_tag.accumulator;
+  end
+
+  // Start every sum at half an LSB of its result, so rounding becomes a plain shift
+  // Bits 0 to 2 of half_bit stand for 2^13 to 2^15, bits 3 to 10 for 2^23 to 2^30.
   always_comb begin
-    base_re = '0;
-    base_im = '0;
-    if (!product_tag.first) begin
-      base_re = accumulator_re[product_tag.accumulator];
-      base_im = accumulator_im[product_tag.accumulator];
+    next_half_bit = '0;
+    if (merge_tag.first) begin
+      case (merge_tag.destination)
+        DEST_Y: next_half_bit[2] = 1'b1;
+        DEST_G: next_half_bit[3 + 32'(gain_shift)] = 1'b1;
+        DEST_T: next_half_bit[1] = 1'b1;
+        DEST_W: next_half_bit[1] = 1'b1;
+        default: next_half_bit[0] = 1'b1;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
+    half_bit <= next_half_bit;
+  end
+
+  always_comb begin
+    half = '0;
+    half[15:13] = half_bit[2:0];
+    half[30:23] = half_bit[10:3];
+  end
+
+  // Shift by 14, then 10 more for g, then 0 to 7
+  always_comb begin
+    coarse = product_tag.destination == DEST_G;
+    case (product_tag.destination)
+      DEST_Y: fine = 3'd2;
+      DEST_G: fine = gain_shift;
+      DEST_T: fine = 3'd1;
+      DEST_W: fine = 3'd1;
+      default: fine = 3'd0;
+    endcase
+  end
+
+  // Accumulate the low 27 bits, then the high 27 bits a cycle later with the carry
+  // Each half keeps a one-cycle loop, so back-to-back sums into one accumulator still work.
+  assign base_low_re = (low_re[0] & {LOW{keep_re[0]}}) | (low_re[1] & {LOW{keep_re[1]}}) | half[LOW-1:0];
+  assign base_low_im = (low_im[0] & {LOW{keep_im[0]}}) | (low_im[1] & {LOW{keep_im[1]}}) | half[LOW-1:0];
+
+  always_ff @(posedge clk) begin
     if (product_valid) begin
-      accumulator_re[product_tag.accumulator] <= base_re + ACCUMULATOR'(product_re);
-      accumulator_im[product_tag.accumulator] <= base_im + ACCUMULATOR'(product_im);
+      {carry_re, low_re[product_tag.accumulator]} <= {1'b0, base_low_re} + {1'b0, product_re[LOW-1:0]};
+      {carry_im, low_im[product_tag.accumulator]} <= {1'b0, base_low_im} + {1'b0, product_im[LOW-1:0]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    high_product_re <= HIGH'(signed'(product_re[PRODUCT-1:LOW]));
+    high_product_im <= HIGH'(signed'(product_im[PRODUCT-1:LOW]));
+    high_half <= half[ACCUMULATOR-1:LOW];
+    high_keep_re <= keep_re;
+    high_keep_im <= keep_im;
+    high_tag <= product_tag;
+    high_coarse <= coarse;
+    high_fine <= fine;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= product_valid;
+    end
+  end
+
+  assign base_high_re = (high_re[0] & {HIGH{high_keep_re[0]}}) | (high_re[1] & {HIGH{high_keep_re[1]}}) | high_half;
+  assign base_high_im = (high_im[0] & {HIGH{high_keep_im[0]}}) | (high_im[1] & {HIGH{high_keep_im[1]}}) | high_half;
+
+  // Add the carry as the adder's carry-in through a low guard bit
+  always_ff @(posedge clk) begin
+    logic [HIGH:0] sum_re;
+    logic [HIGH:0] sum_im;
+    if (high_valid) begin
+      sum_re = {base_high_re, 1'b1} + {high_product_re, carry_re};
+      sum_im = {base_high_im, 1'b1} + {high_product_im, carry_im};
+      high_re[high_tag.accumulator] <= sum_re[HIGH:1];
+      high_im[high_tag.accumulator] <= sum_im[HIGH:1];
+    end
+  end
+
+  // Keep the low half of a finished sum, since the next sum may start on it now
+  always_ff @(posedge clk) begin
+    finished_low_re <= low_re[high_tag.accumulator];
+    finished_low_im <= low_im[high_tag.accumulator];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid & product_tag.last;
+      sum_valid <= high_valid & high_tag.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_tag <= product_tag;
+    sum_tag <= high_tag;
+    sum_coarse <= high_coarse;
+    sum_fine <= high_fine;
   end
 
-  // Round a finished sum
+  // Round a finished sum by shifting out its fraction
   always_comb begin
-    case (sum_tag.destination)
-      DEST_Y: shift = 5'd16;
-      DEST_G: shift = 5'd24 + 5'(gain_shift);
-      DEST_T: shift = 5'd15;
-      DEST_W: shift = 5'd15;
-      default: shift = 5'd14;
-    endcase
-    total_re = accumulator_re[sum_tag.accumulator];
-    total_im = accumulator_im[sum_tag.accumulator];
-    fraction_re = ROUNDED'(total_re >>> 13) >>> (shift - 5'd14);
-    fraction_im = ROUNDED'(total_im >>> 13) >>> (shift - 5'd14);
+    total_re = {high_re[sum_tag.accumulator], finished_low_re};
+    total_im = {high_im[sum_tag.accumulator], finished_low_im};
+    coarse_re = ROUNDED'(total_re >>> 14);
+    coarse_im = ROUNDED'(total_im >>> 14);
+    if (sum_coarse) begin
+      coarse_re = coarse_re >>> 10;
+      coarse_im = coarse_im >>> 10;
+    end
   end
 
-  // Halve and add the dropped bit as two steps, so the shift stays arithmetic
   always_ff @(posedge clk) begin
-    logic signed [ROUNDED-1:0] half;
-    logic signed [ROUNDED-1:0] bit_re;
-    logic signed [ROUNDED-1:0] bit_im;
-    half = fraction_re >>> 1;
-    bit_re = ROUNDED'(signed'({1'b0, fraction_re[0]}));
-    rounded_re <= half + bit_re;
-    half = fraction_im >>> 1;
-    bit_im = ROUNDED'(signed'({1'b0, fraction_im[0]}));
-    rounded_im <= half + bit_im;
+    rounded_re <= coarse_re >>> sum_fine;
+    rounded_im <= coarse_im >>> sum_fine;
     rounded_tag <= sum_tag;
-    rounded_negative <= total_re[ACCUMULATOR-1];
+    rounded_below_half <= total_re[ACCUMULATOR-1] || total_re[ACCUMULATOR-2:13] == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -317,41 +416,36 @@ module fhc_tracker_lane
     end
   end
 
-  // Saturate to the width of the destination
-  always_ff @(posedge clk) begin
+  // Saturate to the width of the destination on the way out
+  always_comb begin
     case (rounded_tag.destination)
       DEST_H: begin
-        result_re <= saturate(rounded_re, 32);
-        result_im <= saturate(rounded_im, 32);
+        result_re = saturate(rounded_re, 32);
+        result_im = saturate(rounded_im, 32);
       end
       DEST_T: begin
-        result_re <= saturate(rounded_re, 34);
-        result_im <= saturate(rounded_im, 34);
+        result_re = saturate(rounded_re, 34);
+        result_im = saturate(rounded_im, 34);
       end
       DEST_W: begin
-        result_re <= saturate(rounded_re, 16);
-        result_im <= saturate(rounded_im, 16);
+        result_re = saturate(rounded_re, 16);
+        result_im = saturate(rounded_im, 16);
       end
       default: begin
-        result_re <= saturate(rounded_re, 18);
-        result_im <= saturate(rounded_im, 18);
+        result_re = saturate(rounded_re, 18);
+        result_im = saturate(rounded_im, 18);
       end
     endcase
-    result_tag <= rounded_tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= rounded_valid & (rounded_tag.destination != DEST_Q);
-    end
-  end
+  assign result_valid = rounded_valid & (rounded_tag.destination != DEST_Q);
+  assign result_tag = rounded_tag;
 
   // Add beta to the rounded y^H h
+  // The sum of y^H h started at 2^13, so q is negative exactly when the sum is below 2^13.
   always_ff @(posedge clk) begin
     d_sum <= (ROUNDED + 1)'(rounded_re) + (ROUNDED + 1)'({beta, 8'd0});
-    d_sum_negative <= rounded_negative;
+    d_sum_negative <= rounded_below_half;
   end
 
   always_ff @(posedge clk) begin
@@ -382,72 +476,67 @@ module fhc_tracker_lane
     end
   end
 
-  // Scale T by 1 / beta
+  // Scale T by 1 / beta, with half an LSB of the entry added in the multiplier
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      correlation_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      entry_valid <= 1'b0;
+    end else begin
+      correlation_valid <= rounded_valid & (rounded_tag.destination == DEST_T);
+      scale_valid <= correlation_valid;
+      scaled_valid <= scale_valid;
+      entry_valid <= scaled_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correlation_re <= result_re;
+    correlation_im <= result_im;
+    correlation_index <= rounded_tag.index[5:0];
+  end
+
   fhc_tracker_multiplier #(.A_WIDTH(34), .WIDTH(SCALED)) u_scale_re (
     .clk    (clk),
-    .a      (result_re),
+    .a      (correlation_re),
     .b      (beta_inv),
     .negate (1'b0),
-    .addend ('0),
+    .addend (SCALED'(1) << 15),
     .sum    (scale_re_sum),
     .carry  (scale_re_carry)
   );
 
   fhc_tracker_multiplier #(.A_WIDTH(34), .WIDTH(SCALED)) u_scale_im (
     .clk    (clk),
-    .a      (result_im),
+    .a      (correlation_im),
     .b      (beta_inv),
     .negate (1'b0),
-    .addend ('0),
+    .addend (SCALED'(1) << 15),
     .sum    (scale_im_sum),
     .carry  (scale_im_carry)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      scale_valid <= 1'b0;
-      scaled_valid <= 1'b0;
-      scaled_rounded_valid <= 1'b0;
-      entry_valid <= 1'b0;
-    end else begin
-      scale_valid <= result_valid & (result_tag.destination == DEST_T);
-      scaled_valid <= scale_valid;
-      scaled_rounded_valid <= scaled_valid;
-      entry_valid <= scaled_rounded_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scale_index <= result_tag.index[5:0];
+    scale_index <= correlation_index;
     scaled_re <= scale_re_sum + scale_re_carry;
     scaled_im <= scale_im_sum + scale_im_carry;
     scaled_index <= scale_index;
   end
 
-  // Round and saturate the scaled entry
+  // Shift and saturate the scaled entry
   always_ff @(posedge clk) begin
-    logic signed [36:0] fraction;
-    logic signed [36:0] half;
-    logic signed [36:0] dropped;
-    fraction = 37'(scaled_re >>> 15);
-    half = fraction >>> 1;
-    dropped = 37'(signed'({1'b0, fraction[0]}));
-    scaled_rounded_re <= half + dropped;
-    fraction = 37'(scaled_im >>> 15);
-    half = fraction >>> 1;
-    dropped = 37'(signed'({1'b0, fraction[0]}));
-    scaled_rounded_im <= half + dropped;
-    scaled_rounded_index <= scaled_index;
-  end
-
-  always_ff @(posedge clk) begin
-    logic signed [36:0] high;
-    logic signed [36:0] low;
-    high = 37'sh0_7FFF_FFFF;
-    low = -37'sh0_8000_0000;
-    entry[31:0] <= scaled_rounded_re > high ? high[31:0] : (scaled_rounded_re < low ? low[31:0] : scaled_rounded_re[31:0]);
-    entry[63:32] <= scaled_rounded_im > high ? high[31:0] : (scaled_rounded_im < low ? low[31:0] : scaled_rounded_im[31:0]);
-    entry_index <= scaled_rounded_index;
+    logic signed [35:0] shifted_re;
+    logic signed [35:0] shifted_im;
+    logic signed [35:0] high;
+    logic signed [35:0] low;
+    shifted_re = 36'(scaled_re >>> 16);
+    shifted_im = 36'(scaled_im >>> 16);
+    high = 36'sh0_7FFF_FFFF;
+    low = -36'sh0_8000_0000;
+    entry[31:0] <= shifted_re > high ? high[31:0] : (shifted_re < low ? low[31:0] : shifted_re[31:0]);
+    entry[63:32] <= shifted_im > high ? high[31:0] : (shifted_im < low ? low[31:0] : shifted_im[31:0]);
+    entry_index <= scaled_index;
   end
 
 endmodule

@@ -1,6 +1,8 @@
 // Tracker types
 package fhc_tracker_pkg;
 
+  import fhc_pkg::P_IDENTITY;
+
   // lane result destinations
   typedef enum logic [2:0] {
     DEST_Y = 3'd0,
@@ -51,13 +53,13 @@ package fhc_tracker_pkg;
   localparam logic [3:0] SIGNS_MINUS_A_B = 4'b1101;
   localparam logic [3:0] SIGNS_MINUS_CONJ_A_B = 4'b1011;
 
-  // Identity correlation word: the diagonal entries are 2^24
+  // Identity correlation word
   function automatic logic [127:0] identity_word(input logic [4:0] index);
     logic [127:0] value;
     value = '0;
     case (index)
-      5'd0, 5'd4, 5'd13, 5'd15: value[31:0] = 32'h0100_0000;
-      5'd7, 5'd10, 5'd16, 5'd17: value[95:64] = 32'h0100_0000;
+      5'd0, 5'd4, 5'd13, 5'd15: value[31:0] = P_IDENTITY;
+      5'd7, 5'd10, 5'd16, 5'd17: value[95:64] = P_IDENTITY;
       default: value = '0;
     endcase
     return value;

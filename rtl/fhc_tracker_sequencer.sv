@@ -100,7 +100,7 @@ module fhc_tracker_sequencer
   logic [2:0] column;
   logic [7:0] base_address;
 
-  // front end: generate, read the correlation word, select operands
+  // front end: generate, read the correlation word, select the operands
   operation_t generated;
   logic       generated_valid;
   logic       generated_reads;
@@ -162,7 +162,7 @@ module fhc_tracker_sequencer
     endcase
   endfunction
 
-  // Tell the diagonal entries
+  // Mark the diagonal entries
   function automatic logic diagonal(input logic [5:0] entry_number);
     case (entry_number)
       6'd0, 6'd8, 6'd15, 6'd21, 6'd26, 6'd30, 6'd33, 6'd35: diagonal = 1'b1;
@@ -242,6 +242,10 @@ module fhc_tracker_sequencer
   end
 
   // Generate the operations step by step
+  // Steps 4 and 7 run interleaved antenna by antenna: the residual of antenna a + 1,
+  // then the new basis of antenna a. Each basis word is then read once for both steps
+  // and the port runs at half rate. The residual of antenna 0 runs before step 5 while
+  // the reciprocal is formed.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PHASE_END;
@@ -429,6 +433,9 @@ module fhc_tracker_sequencer
   end
 
   // Issue when the operands are present
+  // A lane result can be read 8 slots after its operation issued. The order of the steps
+  // keeps every use at least that far behind, so nothing checks for hazards: y[7] in step 2,
+  // h[7] in step 3 and g[0] in step 6 sit exactly 8 slots behind. A longer lane breaks them.
   assign word_start = selected.kind == OP_BASIS && !selected.column[0];
 
   always_comb begin
@@ -533,7 +540,7 @@ module fhc_tracker_sequencer
     endcase
   end
 
-  // Read the snapshot twice over for step one's beam pairs and once for the residual
+  // Read the snapshot five times: once for each beam pair of step 1 and once for the residual
   assign ring_read_request = ring_active && ring_requested != 6'(RING_READS) && 2'(ring_occupancy) + 2'(ring_in_flight) < 2'd2;
   assign ring_read_word = ring_requested[2:0];
 
