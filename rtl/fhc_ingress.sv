@@ -582,11 +582,17 @@ module fhc_ingress
     );
   end
 
+  // Register the read data beside the ring before it crosses to the tracker
+  // The ring stands at the north edge, far from the tracker's registers, so the data take a second cycle.
+  logic ring_data_valid;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      ring_data_valid <= 1'b0;
       ring_read_valid <= 1'b0;
     end else begin
-      ring_read_valid <= ring_read_grant;
+      ring_data_valid <= ring_read_grant;
+      ring_read_valid <= ring_data_valid;
     end
   end
 
@@ -596,12 +602,14 @@ module fhc_ingress
     end
   end
 
-  always_comb begin
-    case (read_data_bank)
-      2'd0:    ring_read_data = ring_bank_data[0];
-      2'd1:    ring_read_data = ring_bank_data[1];
-      default: ring_read_data = ring_bank_data[2];
-    endcase
+  always_ff @(posedge gated_clk) begin
+    if (ring_data_valid) begin
+      case (read_data_bank)
+        2'd0:    ring_read_data <= ring_bank_data[0];
+        2'd1:    ring_read_data <= ring_bank_data[1];
+        default: ring_read_data <= ring_bank_data[2];
+      endcase
+    end
   end
 
 endmodule

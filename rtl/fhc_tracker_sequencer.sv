@@ -136,7 +136,7 @@ module fhc_tracker_sequencer
   logic         ring_active;
   logic [5:0]   ring_requested;
   logic [5:0]   ring_received;
-  logic         ring_in_flight;
+  logic [1:0]   ring_in_flight;
   logic [127:0] ring_buffer [2];
   logic         ring_head;
   logic [1:0]   ring_occupancy;
@@ -194,7 +194,7 @@ module fhc_tracker_sequencer
           end
         end
         STATE_SKIP: begin
-          if (identity_count == 5'd17 && reads_idle && !ring_in_flight) begin
+          if (identity_count == 5'd17 && reads_idle && ring_in_flight == 2'd0) begin
             state <= STATE_SETTLE;
           end
         end
@@ -541,7 +541,7 @@ module fhc_tracker_sequencer
   end
 
   // Read the snapshot five times: once for each beam pair of step 1 and once for the residual
-  assign ring_read_request = ring_active && ring_requested != 6'(RING_READS) && 2'(ring_occupancy) + 2'(ring_in_flight) < 2'd2;
+  assign ring_read_request = ring_active && ring_requested != 6'(RING_READS) && 3'(ring_occupancy) + 3'(ring_in_flight) < 3'd2;
   assign ring_read_word = ring_requested[2:0];
 
   always_ff @(posedge clk) begin
@@ -549,7 +549,7 @@ module fhc_tracker_sequencer
       ring_active <= 1'b0;
       ring_requested <= '0;
       ring_received <= '0;
-      ring_in_flight <= 1'b0;
+      ring_in_flight <= 2'd0;
       ring_head <= 1'b0;
       ring_occupancy <= '0;
       snapshot_release <= 1'b0;
@@ -563,7 +563,7 @@ module fhc_tracker_sequencer
       end else if (ring_read_request && ring_read_grant) begin
         ring_requested <= ring_requested + 6'd1;
       end
-      ring_in_flight <= ring_read_request && ring_read_grant;
+      ring_in_flight <= ring_in_flight + 2'(ring_read_request && ring_read_grant) - 2'(ring_read_valid);
       if (ring_read_valid) begin
         ring_received <= ring_received + 6'd1;
       end
@@ -577,7 +577,7 @@ module fhc_tracker_sequencer
         ring_occupancy <= ring_occupancy + 2'(ring_read_valid) - 2'(ring_pop);
       end
       snapshot_release <= (state == STATE_RUN && ring_read_valid && ring_received == 6'(RING_READS - 1))
-                        || (state == STATE_SKIP && identity_count == 5'd17 && reads_idle && !ring_in_flight);
+                        || (state == STATE_SKIP && identity_count == 5'd17 && reads_idle && ring_in_flight == 2'd0);
     end
   end
 
