@@ -75,8 +75,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "constraints/fhc_slice_func.sdc",
-   "constraints/fhc_slice_shift.sdc"
+   "constraints/fhc_slice_func.sdc"
   ]
  },
  "goal": {

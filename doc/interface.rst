@@ -187,7 +187,7 @@ Slots and the basis swap
 
 Each bin of four RBs (bin = RB / 4) has two copies of its basis. The lanes project with the active copy, and the tracker writes every new basis into the other, the shadow copy. A bin whose shadow copy holds a newer basis is fresh. The copies trade roles only at a slot boundary.
 
-A pulse on ``slot_start`` arms the swap. The strobe is judged when the ingress takes the header from its input register, so a strobe at least two cycles before the header's transfer always arms that header. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``.
+A pulse on ``slot_start`` arms the swap. The strobe is judged when the ingress takes the header from its input register, so a strobe at least two cycles before the header's transfer always arms that header. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``. A basis load that is writing its two copies counts as an update in flight on its bin, and so does a bin whose last write-back is still queued at the SRAMs.
 
 =======================================================  ===================================================
 Case                                                     Outcome

@@ -93,18 +93,15 @@ module fhc_basis_bank
   // w / 4 = 8 (w % 4) and in the high half when w / 4 = 8 (w % 4) + 4.
   logic [5:0][63:0] fill_data;
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      logic [6:0] word;
-      word = fill_word + 7'(k);
-      fill_data[k] = 64'd0;
-      if (word[6:2] == {word[1:0], 3'b000}) begin
-        fill_data[k][15:0] = W_UNIT;
-      end
-      if (word[6:2] == {word[1:0], 3'b100}) begin
-        fill_data[k][47:32] = W_UNIT;
-      end
-    end
+  for (genvar k = 0; k < 6; k++) begin : g_fill
+    logic [6:0] word;
+    logic       unit_low;
+    logic       unit_high;
+
+    assign word = fill_word + 7'(k);
+    assign unit_low = word[6:2] == {word[1:0], 3'b000};
+    assign unit_high = word[6:2] == {word[1:0], 3'b100};
+    assign fill_data[k] = {16'd0, unit_high ? W_UNIT : 16'd0, 16'd0, unit_low ? W_UNIT : 16'd0};
   end
 
   // copy state per bin: active copy (1 = B) and fresh shadow
@@ -113,6 +110,7 @@ module fhc_basis_bank
   logic [15:0]     active_wide;
   logic [15:0]     fresh_wide;
   logic [BINS-1:0] update_mask;
+  logic [BINS-1:0] write_pending;
   logic [BINS-1:0] in_flight;
   logic [BINS-1:0] eligible;
   logic [BINS-1:0] swapping;
@@ -122,8 +120,10 @@ module fhc_basis_bank
   assign update_mask = BINS'(16'd1 << update_bin);
 
   // A bin whose last write-back is reported in this cycle counts as in
-  // flight, so its swap waits for the next slot.
-  assign in_flight = (update_active | update_done) ? update_mask : '0;
+  // flight, so its swap waits for the next slot. So does a bin with a write
+  // still queued here, because the copy of a queued write is chosen when it
+  // reaches the SRAM.
+  assign in_flight = ((update_active | update_done) ? update_mask : '0) | write_pending;
   assign eligible = fresh & ~in_flight;
   assign swapping = swap ? eligible : '0;
 
@@ -234,6 +234,19 @@ module fhc_basis_bank
       entry_sram[kept_valid[0]] <= request_sram;
       entry_address[kept_valid[0]] <= request_address;
       entry_data[kept_valid[0]] <= request_data;
+    end
+  end
+
+  // mark the bins of queued writes
+  always_comb begin
+    write_pending = '0;
+    if (request_valid & request_write) begin
+      write_pending[request_bin] = 1'b1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (entry_valid[k] & entry_write[k]) begin
+        write_pending[entry_bin[k]] = 1'b1;
+      end
     end
   end
 

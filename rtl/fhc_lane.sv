@@ -9,7 +9,7 @@ module fhc_lane (
 
   localparam int ROWS = 18;
 
-  // minus the sum of 2^(16 + 2j) over the eight rows, modulo 2^33
+  // correction for the inverted row signs: minus the sum of 2^(16 + 2j), modulo 2^33
   localparam logic [32:0] SIGN_OFFSET = 33'h1AAAB0000;
 
   // operand registers

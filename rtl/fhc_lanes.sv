@@ -31,11 +31,10 @@ module fhc_lanes
   output logic          count_vector
 );
 
-  // words and antennas a cycle, first product of the last cycle, beams between a lane's turns
+  // words and antennas a cycle, first product of the last cycle
   localparam int WORDS = (LANES + 1) / 2;
   localparam int ANTENNAS_PER_CYCLE = ((BEAMS % LANES) == 0) ? 1 : 2;
   localparam int LAST_FIRST_PRODUCT = 256 - LANES;
-  localparam int BEAM_STEP = LANES & -LANES;
 
   // first SRAM and address of a bin's word 0 (word g of a copy is at g / 6 in SRAM g % 6)
   function automatic logic [2:0] bin_sram(input logic [3:0] bin);
@@ -289,40 +288,29 @@ module fhc_lanes
     last_4 <= last_3;
   end
 
-  // Route each lane to its beam and mark each beam's first product. Lane i
-  // only meets beams i + LANES c (mod 8), so only those routes are built.
-  logic [BEAMS-1:0][LANES-1:0] route;
-  logic [BEAMS-1:0]            first;
-  logic [BEAMS-1:0][LANES-1:0] route_next;
-  logic [BEAMS-1:0]            first_next;
+  // stage 5 control: lanes with a product, and lanes with a beam's first product
+  logic             step;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_first;
 
-  always_comb begin
-    route_next = '0;
-    first_next = '0;
-    for (int i = 0; i < LANES; i++) begin
-      logic [8:0] lane_product;
-      lane_product = 9'(product_4) + 9'(i);
-      for (int b = i % BEAM_STEP; b < BEAMS; b += BEAM_STEP) begin
-        if (valid_4 & (lane_product <= 9'd255) & (lane_product[2:0] == 3'(b))) begin
-          route_next[b][i] = 1'b1;
-          first_next[b] = first_next[b] | (lane_product < 9'd8);
-        end
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      step <= 1'b0;
+      last_5 <= 1'b0;
+      lane_valid <= '0;
+    end else begin
+      step <= valid_4;
+      last_5 <= valid_4 & last_4;
+      for (int i = 0; i < LANES; i++) begin
+        lane_valid[i] <= valid_4 & (9'(product_4) + 9'(i) <= 9'd255);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      route <= '0;
-      last_5 <= 1'b0;
-    end else begin
-      route <= route_next;
-      last_5 <= valid_4 & last_4;
+    for (int i = 0; i < LANES; i++) begin
+      lane_first[i] <= 9'(product_4) + 9'(i) < 9'd8;
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    first <= first_next;
   end
 
   // Start each beam's sum at half an output LSB, so the final shift rounds.
@@ -330,32 +318,40 @@ module fhc_lanes
 
   assign round_half = 38'sd16384 <<< issue_shift;
 
-  // beam accumulators, exact
+  // Rotate the beam sums by LANES positions a cycle, so that lane i always
+  // adds into position i, which holds beam (i + LANES c) mod 8 in cycle c.
+  // The last cycle of a vector rotates by LAST_STEP instead, which returns
+  // beam b to position b for the output and for the next vector.
+  localparam int LAST_STEP = (LANES + BEAMS - (LANES * CYCLES_PER_VECTOR) % BEAMS) % BEAMS;
+
   logic signed [37:0] sum_i [BEAMS];
   logic signed [37:0] sum_q [BEAMS];
+  logic signed [37:0] added_i [BEAMS];
+  logic signed [37:0] added_q [BEAMS];
 
-  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    logic signed [32:0] addend_i;
-    logic signed [32:0] addend_q;
-    logic signed [37:0] base_i;
-    logic signed [37:0] base_q;
+  for (genvar p = 0; p < BEAMS; p++) begin : g_position
+    if (p < LANES) begin : g_add
+      logic signed [37:0] base_i;
+      logic signed [37:0] base_q;
 
-    always_comb begin
-      addend_i = '0;
-      addend_q = '0;
-      for (int i = 0; i < LANES; i++) begin
-        addend_i = addend_i | (product_i[i] & {33{route[b][i]}});
-        addend_q = addend_q | (product_q[i] & {33{route[b][i]}});
-      end
+      assign base_i = lane_first[p] ? round_half : sum_i[p];
+      assign base_q = lane_first[p] ? round_half : sum_q[p];
+      assign added_i[p] = lane_valid[p] ? base_i + 38'($signed(product_i[p])) : sum_i[p];
+      assign added_q[p] = lane_valid[p] ? base_q + 38'($signed(product_q[p])) : sum_q[p];
+    end else begin : g_hold
+      assign added_i[p] = sum_i[p];
+      assign added_q[p] = sum_q[p];
     end
 
-    assign base_i = first[b] ? round_half : sum_i[b];
-    assign base_q = first[b] ? round_half : sum_q[b];
-
     always_ff @(posedge gated_clk) begin
-      if (|route[b]) begin
-        sum_i[b] <= base_i + 38'(addend_i);
-        sum_q[b] <= base_q + 38'(addend_q);
+      if (step) begin
+        if (last_5) begin
+          sum_i[p] <= added_i[(p + LAST_STEP) % BEAMS];
+          sum_q[p] <= added_q[(p + LAST_STEP) % BEAMS];
+        end else begin
+          sum_i[p] <= added_i[(p + LANES) % BEAMS];
+          sum_q[p] <= added_q[(p + LANES) % BEAMS];
+        end
       end
     end
   end
@@ -395,6 +391,6 @@ module fhc_lanes
   assign count_vector = beam_valid;
 
   // hold the clock while anything is in the pipeline
-  assign busy = issuing | valid_1 | valid_2 | valid_3 | valid_4 | (|route) | last_5 | capture | beam_valid;
+  assign busy = issuing | valid_1 | valid_2 | valid_3 | valid_4 | step | capture | beam_valid;
 
 endmodule

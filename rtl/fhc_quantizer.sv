@@ -65,8 +65,8 @@ module fhc_quantizer
     .read_data  (ram_read_data)
   );
 
-  // Keep per beam the OR of |v| bits 14 to 8 (v ^ sign) over the RB; the
-  // highest one set gives the exponent.
+  // Keep per beam the OR of bits 14 to 8 of (v ^ sign) over the RB. The
+  // highest bit set gives the exponent.
   function automatic logic [6:0] range_bits(input logic [7:0] value_high);
     range_bits = value_high[6:0] ^ {7{value_high[7]}};
   endfunction
@@ -80,10 +80,10 @@ module fhc_quantizer
     end
   endfunction
 
-  logic             write_last;
+  logic                  write_last;
   logic [BEAMS-1:0][6:0] range_sum;
   logic [BEAMS-1:0][6:0] range_next;
-  logic             truncated_sum;
+  logic                  truncated_sum;
 
   assign write_last = beam_valid & (beam_tag.subcarrier == 4'(SUBCARRIERS - 1));
 
@@ -103,25 +103,22 @@ module fhc_quantizer
     end
   end
 
-  // RB records, written when an RB's last word arrives
-  logic [2:0] write_slot;
-  logic [RING_RBS-1:0][BEAMS-1:0][2:0] slot_exponent;
-  logic [RING_RBS-1:0] slot_truncated;
-  logic [RING_RBS-1:0] slot_dmrs;
-  logic [RING_RBS-1:0][3:0] slot_symbol;
-  logic [RING_RBS-1:0][7:0] slot_number;
-  logic [RING_RBS-1:0][5:0] slot_rb;
+  // RB records, written with an RB's last word: exponents, then {rb, slot, symbol, dmrs, truncated}
+  logic [2:0]  write_slot;
+  logic [23:0] slot_exponents [RING_RBS];
+  logic [19:0] slot_header [RING_RBS];
+  logic [23:0] rb_exponents;
+
+  always_comb begin
+    for (int b = 0; b < BEAMS; b++) begin
+      rb_exponents[3 * b +: 3] = exponent(range_next[b]);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (write_last) begin
-      for (int b = 0; b < BEAMS; b++) begin
-        slot_exponent[write_slot][b] <= exponent(range_next[b]);
-      end
-      slot_truncated[write_slot] <= beam_tag.truncated | truncated_sum;
-      slot_dmrs[write_slot] <= beam_tag.dmrs;
-      slot_symbol[write_slot] <= beam_tag.symbol;
-      slot_number[write_slot] <= beam_tag.slot;
-      slot_rb[write_slot] <= beam_tag.rb;
+      slot_exponents[write_slot] <= rb_exponents;
+      slot_header[write_slot] <= {beam_tag.rb, beam_tag.slot, beam_tag.symbol, beam_tag.dmrs, beam_tag.truncated | truncated_sum};
     end
   end
 
@@ -241,12 +238,13 @@ module fhc_quantizer
     end
   end
 
-  // latch each beam's exponent before its reads, the RB's slot advances at its last read
+  // Hold the beam's exponent in a register, because the read slot moves on
+  // at the RB's last read while its last beats are still being formed.
   always_ff @(posedge gated_clk) begin
     if (header_load) begin
-      beam_exponent <= slot_exponent[read_slot][0];
+      beam_exponent <= slot_exponents[read_slot][2:0];
     end else if (beat_load & beat_final) begin
-      beam_exponent <= slot_exponent[read_slot][beam + 3'd1];
+      beam_exponent <= slot_exponents[read_slot][3 * (beam + 3'd1) +: 3];
     end
   end
 
@@ -295,19 +293,21 @@ module fhc_quantizer
   endfunction
 
   logic [7:0]  exponent_byte;
+  logic [19:0] header_fields;
   logic [63:0] header_beat;
   logic [63:0] payload_beat;
 
   assign exponent_byte = {5'd0, beam_exponent};
+  assign header_fields = slot_header[read_slot];
 
   always_comb begin
     header_beat = 64'd0;
     header_beat[3:0] = PACKET_RB;
-    header_beat[4] = slot_truncated[read_slot];
-    header_beat[5] = slot_dmrs[read_slot];
-    header_beat[11:8] = slot_symbol[read_slot];
-    header_beat[23:16] = slot_number[read_slot];
-    header_beat[29:24] = slot_rb[read_slot];
+    header_beat[4] = header_fields[0];
+    header_beat[5] = header_fields[1];
+    header_beat[11:8] = header_fields[5:2];
+    header_beat[23:16] = header_fields[13:6];
+    header_beat[29:24] = header_fields[19:14];
   end
 
   always_comb begin

@@ -78,6 +78,7 @@ module fhc_tracker
   logic [17:0] beta_update;
   logic [17:0] beta_inv_update;
   logic [15:0] cycle_count;
+  logic        update_running;
 
   // correlation copies
   logic         ram_enable [2];
@@ -268,18 +269,18 @@ module fhc_tracker
   // Measure an update from its first basis read to its last write
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      update_active <= 1'b0;
+      update_running <= 1'b0;
     end else if (job == JOB_UPDATE && finish) begin
-      update_active <= 1'b0;
+      update_running <= 1'b0;
     end else if (job == JOB_UPDATE && read_issued) begin
-      update_active <= 1'b1;
+      update_running <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (job == JOB_UPDATE && read_issued && !update_active) begin
+    if (job == JOB_UPDATE && read_issued && !update_running) begin
       cycle_count <= 16'd1;
-    end else if (update_active) begin
+    end else if (update_running) begin
       cycle_count <= cycle_count + 16'd1;
     end
   end
@@ -292,7 +293,10 @@ module fhc_tracker
     end
   end
 
-  assign update_bin = bin;
+  // Hold the swap of a bin while its load writes the two copies
+  // A swap between the two writes would send both to the same copy.
+  assign update_active = update_running || job == JOB_LOAD_BASIS;
+  assign update_bin = job == JOB_LOAD_BASIS ? load_address[10:7] : bin;
 
   // Pulse the status counters
   always_ff @(posedge gated_clk) begin

@@ -17,6 +17,19 @@ sdc = ["constraints/fhc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fhc_slice_shift.sdc"]
 
+# Scan port budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Stream ports in scan shift, where they only hold their values
+[[timing.port]]
+name = ["s_axis_*", "slot_start", "m_axis_*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # SRAM simulation models
 [[macro]]
 name = "fakeram_256x64"
