@@ -26,7 +26,7 @@ Update budget                  990 cycles                   35 x 990 = 34,650, 9
 Arithmetic
 ----------
 
-The reference model (``model/fhc_model.py``) implements everything below, and the RTL matches it bit for bit. Two helper functions are used throughout. round(v, s) adds 2^(s - 1) to v and shifts it right arithmetically by s bits (for s = 0 it returns v). satN(v) clamps v to the range of an N-bit two's-complement number. Every sum is exact, so its order does not matter. Products of complex numbers are full complex products, and conj() negates the imaginary part.
+The reference model (``model/fhc_model.py``) implements everything below, and the RTL matches it bit for bit. Two functions are used throughout. round(v, s) adds 2^(s - 1) to v and shifts it right arithmetically by s bits (for s = 0 it returns v). satN(v) clamps v to the range of an N-bit two's-complement number. Every sum is exact, so its order does not matter. Products of complex numbers are full complex products, and conj() negates the imaginary part.
 
 Projection
 ~~~~~~~~~~

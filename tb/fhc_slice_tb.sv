@@ -78,7 +78,7 @@ module fhc_slice_tb;
   int status_total = 0;
   int reset_commands = 0;
 
-  // Shared state
+  // Bench state
   bit started = 1'b0;
   bit done = 1'b0;
   longint cycle = 0;

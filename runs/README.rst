@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow on the whole slice at 0.980 ns. Slack is at the slow corner (SS, 0.63 V, 100 C) in functional mode, with 5% OCV, the SRAMs' 10% derate, 30 ps setup uncertainty, scan flops and ideal clocks, on placement parasitics. Hold is at the fast corner in the same way, before any hold repair. Area is the placed design area with the SRAMs. Overflow and DRC count need global and detailed routing, which no run has reached yet. The figures were read from the databases with OpenSTA in OpenROAD, in the session that the record names.
+
+=====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
+Run    RTL                             Stage reached     WNS (ps)  TNS (ns)   Hold      Overflow  DRC  Area (um2)   Record
+=====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
+1      four lanes                      synthesis         n/a       n/a        n/a       n/a       n/a  32,854 (1)   ``synth_first.rst``
+2      three lanes                     detailed place    -5,615    -58.4      not read  n/a       n/a  33,007       ``place_first.rst``
+3      lanes reworked                  detailed place    -427      -20.0      not read  n/a       n/a  not read     ``place_first.rst``
+4      ring read registered            detailed place    +74       0          -3.6 ps   n/a       n/a  31,165       ``place_first.rst``
+=====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
+
+(1) Synthesized cell area with the SRAMs, from the synthesis report.
