@@ -19,7 +19,8 @@ export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 # Synthesis
-# The empty adder map and the skipped generic ABC pass give faster logic on ASAP7.
+# Only the units keep their hierarchy (flow/synth.tcl marks them), so the size limit is out of reach for any
+# other module. The empty adder map and the skipped generic ABC pass give faster logic on ASAP7.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth.tcl

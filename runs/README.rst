@@ -10,7 +10,9 @@ Run    RTL                             Stage reached     WNS (ps)  TNS (ns)   Ho
 2      three lanes                     detailed place    -5,615    -58.4      not read  n/a       n/a  33,007       ``place_first.rst``
 3      lanes reworked                  detailed place    -427      -20.0      not read  n/a       n/a  not read     ``place_first.rst``
 4      ring read registered            detailed place    +74       0          -3.6 ps   n/a       n/a  31,165       ``place_first.rst``
-5      3fca9b2                         detailed place    -88       -0.70      -2.5 ps   n/a       n/a  31,101       ``place_first.rst``
+5      3fca9b2                         detailed place    -810      -456       -2.5 ps   n/a       n/a  31,101       ``place_first.rst``
 =====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
+
+The slack of runs 2 to 4 leaves out the registers behind the four always-enabled clock gates (ingress, configuration unit, egress and basis bank), which the timer did not clock. Run 5 is given with them, as ``place_first.rst`` explains.

@@ -1,7 +1,7 @@
 First placements
 ================
 
-Runs 2 to 5 took the whole slice at three lanes through synthesis, floorplan, power grid, scan flop replacement, global placement with scan stitching, resizing and detailed placement, at 0.980 ns. The figures below were read from each run's database with ``report_worst_slack`` and ``report_tns`` at the slow corner with placement parasitics, after the functional SDC (ideal clock, 5% OCV, 10% on the SRAMs, 30 ps uncertainty).
+Runs 2 to 5 took the whole slice at three lanes through synthesis, floorplan, power grid, scan flop replacement, global placement with scan stitching, resizing and detailed placement, at 0.980 ns. The figures below were read from each run's database with ``report_worst_slack`` and ``report_tns`` at the slow corner with placement parasitics, after the functional SDC (ideal clock, 5% OCV, 10% on the SRAMs, 30 ps uncertainty). These figures leave out the registers behind four always-enabled clock gates, which the last section counts in for run 5.
 
 ========  =======================================================  ========  ========  ==============  =========
 Run       RTL                                                      WNS (ps)  TNS (ns)  Failing paths   SLVT
@@ -50,3 +50,19 @@ Run 5 is the placement of commit 3fca9b2, the RTL that the bench passes. It miss
 The path runs from the sequencer's selected operation through its operand-ready condition to the stall signal, which enables the 128-bit correlation word register and the operation registers. The stall net fans out through two buffer levels (26 loads), and one gate drives 27 fF of wire into the far end of the register. The same endpoints missed by 28 ps in run 3 and passed in run 4, so placement alone moves them by about 100 ps. The fix belongs in the RTL: take the correlation word into a register whose enable does not depend on the stall, or compute the ready condition a cycle early. It has not been made yet. Hold was -2.5 ps at the fast corner before hold repair, with 94,706 placed cells, 31,101 um2 and 54% utilization.
 
 Not run: clock tree, routing, and any check at the fast corner after repair.
+
+Endpoints the flow did not time
+-------------------------------
+
+The ingress, the configuration unit, the egress and the basis bank pass their clock through an ICG whose enable is tied high, so that every register sits one gate below the root. OpenSTA takes an ICG with its enable held at 1 to pass no rising edge, so the flow left the registers behind those four gates untimed: 7,353 unconstrained endpoints, the stream ports among them. The figures in the table above, read the same way, cover only the other units. Run 5 was read again with the enable pins of those four gates disconnected, which lets the clock through::
+
+   worst slack max -809.66
+   tns max -455839.91
+   u_lanes -> u_ingress         1019 endpoints  worst -809.7  u_lanes/issuing -> u_ingress/vector_data[93]
+   u_ingress -> u_ingress        173 endpoints  worst -599.7  u_ingress/read_data_bank[0] -> u_ingress/ring_read_data[26]
+   u_config -> u_config          280 endpoints  worst -341.7  u_config/status_valid -> u_config/snapshot_words[64]
+   u_quantizer -> u_basis_bank     4 endpoints  worst -122.5
+   u_tracker -> u_tracker         17 endpoints  worst  -88.2
+   u_basis_bank -> u_lanes        13 endpoints  worst  -60.7
+
+Every one of the large misses is a wide register whose enable comes from a strobe in another place: the lanes' vector strobe loads 1,024-bit vector buffers in the ingress, the ring read select loads the 128-bit ring read register, and a status request loads the status snapshot. None of them was ever repaired, because the flow could not see them. The next run needs an enable on those four gates that the timer does not take as a constant, and then register-level fixes of these enables, before the placement figure means anything. The sign-off command times these registers itself, so its results are not affected.

@@ -13,7 +13,7 @@ This revision is not signed off. It has reached detailed placement. The figures 
 | Tracker update | 990 cycles | 910 cycles | every bench run that updates |
 | Lanes | 3 to 5, nearest 50,000 cells | 3 | `runs/synth_first.rst` |
 | Cells | about 50,000 planned, 100,000 locked ceiling | 100,023 synthesized, 94,706 placed | run 5 |
-| Setup at SS, 0.980 ns, placed | within 49 ps (5% of the period) | -88 ps on 17 tracker endpoints | run 5, `runs/place_first.rst` |
+| Setup at SS, 0.980 ns, placed | within 49 ps (5% of the period) | -810 ps, TNS -456 ns, on all endpoints; -88 ps on the endpoints that the flow times | run 5, `runs/place_first.rst` |
 | Hold at FF, placed, before repair | 0 | -2.5 ps | run 5 |
 | SLVT share | 25% at most | 15.3% | run 5 |
 | Outline | 1.4:1 at 53% | 284.3 x 203.0 um core, 52.6% at floorplan | run 5, floorplan check |
@@ -24,7 +24,7 @@ This revision is not signed off. It has reached detailed placement. The figures 
 
 ## What is open
 
-- Setup at placement misses by 88 ps in the tracker sequencer (`signoff/pending`, row `placed_wns`). The stall signal of the sequencer enables a 128-bit register, and its placement spreads the load.
+- Setup at placement misses by 810 ps (`signoff/pending`, row `placed_wns`). The ingress, configuration unit, egress and basis bank pass their clock through a gate whose enable is tied high. OpenSTA takes such a gate to pass no rising edge, so the flow, and the first reading of run 5, left their registers (about 30% of the endpoints, the stream ports among them) untimed and unrepaired. Timed with those enables opened, the worst paths are wide enabled registers: the lanes' vector-done strobe into the ingress vector buffers (1,019 endpoints, -810 ps), the ring read register in the ingress (-600 ps) and the status snapshot in the configuration unit (-342 ps). The tracker sequencer's stall into its 128-bit correlation register misses by 88 ps.
 - The locked throughput goal of 64 cycles assumes four lanes. The first synthesis counted 124,583 cells at four lanes, so the plan's rule set three lanes, which gives 86 cycles. The goal stays in `signoff/pending` as misstated by the limit.
 - The clock tree, routing, GDS, power, IR drop, the whole sign-off run, coverage, gate-level simulation, the scan shift simulation and the four-state reset simulation have not been run.
 - Five mutants survive the bench, within the bars of the mutants check (see below).
