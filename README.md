@@ -8,7 +8,7 @@ This revision is not signed off. It has reached detailed placement. The figures 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench and mutants pass; nothing after placement has run | `signoff run --only lock,design,bench` and `--only mutants` on 56e9577 and later |
+| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench and mutants pass; nothing after placement has run | `signoff run --only lock,design,bench` and `--only mutants` on 5ce42ca |
 | Throughput | 64 cycles a vector (locked), 86 at three lanes | 85.96 cycles a vector, sustained over 1,680 vectors with headers and swaps | bench run `workload` |
 | Tracker update | 990 cycles | 910 cycles | every bench run that updates |
 | Lanes | 3 to 5, nearest 50,000 cells | 3 | `runs/synth_first.rst` |
@@ -27,12 +27,12 @@ This revision is not signed off. It has reached detailed placement. The figures 
 - Setup at placement misses by 810 ps (`signoff/pending`, row `placed_wns`). The ingress, configuration unit, egress and basis bank pass their clock through a gate whose enable is tied high. OpenSTA takes such a gate to pass no rising edge, so the flow, and the first reading of run 5, left their registers (about 30% of the endpoints, the stream ports among them) untimed and unrepaired. Timed with those enables opened, the worst paths are wide enabled registers: the lanes' vector-done strobe into the ingress vector buffers (1,019 endpoints, -810 ps), the ring read register in the ingress (-600 ps) and the status snapshot in the configuration unit (-342 ps). The tracker sequencer's stall into its 128-bit correlation register misses by 88 ps.
 - The locked throughput goal of 64 cycles assumes four lanes. The first synthesis counted 124,583 cells at four lanes, so the plan's rule set three lanes, which gives 86 cycles. The goal stays in `signoff/pending` as misstated by the limit.
 - The clock tree, routing, GDS, power, IR drop, the whole sign-off run, coverage, gate-level simulation, the scan shift simulation and the four-state reset simulation have not been run.
-- Five mutants survive the bench, within the bars of the mutants check (see below).
+- Four mutants survive the bench, within the bars of the mutants check (see below).
 - `make ci` has not been run end to end from an empty build folder. Its parts were run one by one.
 
 ## Known weaknesses
 
-- Surviving mutants: a carry bit of the tracker's scaling adder, bit 26 of the vector counter (2^26 vectors are out of reach of a short run), the update-time strobe at the end of a load (it repeats the last value, so nothing changes at the ports), an extra correlation read while the sequencer stalls (its data are not used), and the SRAM chip enable in scan shift (the bench holds `scan_en` low).
+- Four mutants survive the bench on commit 5ce42ca, within the bars of the mutants check (`signoff run --only mutants`): a carry bit of the tracker's scaling adder, an extra correlation read while the tracker's sequencer stalls (its data are not used), the SRAM chip enable in scan shift (the bench holds `scan_en` low), and the ingress branch at `rtl/fhc_ingress.sv` line 259 that sets the next subcarrier when a beat with `tlast` is taken. The last one needs a better test: an early `tlast` at the point where that branch decides the fill.
 - The basis bank holds a swap while a bin has writes queued. The window is a few cycles wide, and no bench run places a swap in it.
 - The cell count is twice the plan. The ingress vector buffers, the lanes' antenna multiplexers and the tracker's operand registers take most of the excess (`runs/synth_first.rst`).
 - SRAM timing rests on the typical-only fakeram views, so every SRAM path figure is an estimate.
