@@ -203,7 +203,7 @@ Strobe during reset                                      Ignored
 Tracker
 -------
 
-Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full (96 snapshots taken and not yet released by the tracker) is dropped and counted in ``ring_drops``. With three lanes the tracker finishes an update in less time than an RB takes, so the ring fills only while the tracker is disabled. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
+Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full (96 snapshots taken and not yet released by the tracker) is dropped and counted in ``ring_drops``. A slot can take a new snapshot from the second cycle after the tracker releases it. With three lanes the tracker finishes an update in less time than an RB takes, so the ring fills only while the tracker is disabled. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
 
 The tracker starts an update within 100 cycles of its snapshot becoming visible when it is idle, leaves at most 16 cycles between two updates, and writes a load within 64 cycles when it is idle.
 

@@ -136,7 +136,7 @@ Tracker
 
 The tracker's lane multiplies a 32-bit complex operand by an 18-bit one every cycle, which covers every step: W and x are 16 bits, P and h are 32, and y, g, e and r are 18. A scaling stage behind the accumulator multiplies by the real beta_inv_u in the same pass, so step 6 stays at 36 cycles. The lane keeps eight accumulators so that a step's sums can interleave. Each dependency between steps 1, 2, 3, 5 and 6 drains the lane pipeline once, and the reciprocal runs during step 4.
 
-The tracker takes the snapshots in ring order. A snapshot slot is released after step 4, the last step that reads x.
+The tracker takes the snapshots in ring order. A snapshot slot is released after step 4, the last step that reads x. The ingress registers the release before it moves the ring's read pointer, so the slot is free again, and the next snapshot's RB is settled, two cycles after the release. The tracker starts its next update no earlier than three cycles after a release.
 
 Memories
 --------
@@ -248,4 +248,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3d500d5. Synthesis of that commit gives 99,664 cells and 29,930 um2 with the SRAMs (12,223 um2 of cells). The outline that 53% utilization gives at 1.4:1 is a core of 284.256 um x 203.040 um (52.5% at the floorplan, with scan flops), in a die of 288.576 um x 207.360 um. The floorplan script derives the outline from the synthesized area, which gives exactly this outline while the RTL stays frozen, and the floorplan check holds it to 1.4:1 and 53%. Later RTL changes need a reason from a report, a review or a failing test.
+
+One change has been made since. Placement run 7 missed the placement target of -49 ps by 31 ps on the ingress register ``snapshot_rb``, whose path started at the tracker's release and crossed the core. The ingress now registers the release (``release_taken``) before it moves the ring's read pointer. Synthesis of the changed RTL gives 100,287 cells and 30,038 um2 with the SRAMs, and the floorplan script gives the same outline. Placement run 10 then met the target (+22.6 ps, ``runs/place_third.rst``).
 

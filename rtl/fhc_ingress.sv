@@ -156,6 +156,7 @@ module fhc_ingress
   logic [1:0]   read_bank_next;
   logic [4:0]   read_row;
   logic [4:0]   read_row_next;
+  logic         release_taken;
   logic         ring_full;
   logic         ring_write;
   logic [2:0]   ring_write_word;
@@ -496,10 +497,21 @@ module fhc_ingress
 
   assign snapshot_started = vector_start & head_tag.snapshot;
 
+  // Register the tracker's release before it moves the read pointer. The release comes from across
+  // the core, and the head slot's RB is read through the next pointer. The tracker starts its next
+  // update at least three cycles after a release, when the head RB has been settled for a cycle.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      release_taken <= 1'b0;
+    end else begin
+      release_taken <= snapshot_release;
+    end
+  end
+
   always_comb begin
     read_bank_next = read_bank;
     read_row_next = read_row;
-    if (snapshot_release) begin
+    if (release_taken) begin
       if (read_bank == 2'd2) begin
         read_bank_next = 2'd0;
         read_row_next = read_row + 5'd1;
@@ -518,8 +530,8 @@ module fhc_ingress
       read_bank <= 2'd0;
       read_row <= 5'd0;
     end else begin
-      ring_count <= ring_count + 7'(allocate) - 7'(snapshot_release);
-      ring_visible <= ring_visible + 7'(snapshot_started) - 7'(snapshot_release);
+      ring_count <= ring_count + 7'(allocate) - 7'(release_taken);
+      ring_visible <= ring_visible + 7'(snapshot_started) - 7'(release_taken);
       if (allocate) begin
         if (write_bank == 2'd2) begin
           write_bank <= 2'd0;

@@ -15,6 +15,7 @@ Run    RTL                             Stage reached     WNS (ps)  TNS (ns)   Ho
 7      3d500d5, ingress region         detailed place    -80       -0.17      -10.5 ps  n/a       n/a  not read     ``place_second.rst``
 8      trial snapshot read, not kept   detailed place    -100      -0.12      -7.9 ps   n/a       n/a  not read     ``place_second.rst``
 9      3d500d5, flow dbf2f15           global route (2)  +0.2      0          met (3)   0         n/a  not read     ``clock_tree_first.rst``, ``route_first.rst``
+10     release registered              detailed place    +22.6     0          not read  n/a       n/a  30,038 (1)   ``place_third.rst``
 =====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
