@@ -23,13 +23,14 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL))" \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place-global place cts route final clean check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place-global place cts route-global route final clean check-floorplan check-floorplan-bad FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place-global: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+route-global: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
@@ -41,8 +42,9 @@ DATABASE_INPUTS = $(RESULTS)/1_2_yosys.v constraints/fhc_slice_func.sdc flow/syn
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_GLOBAL_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/clock_route.mk flow/clock_tree.tcl flow/clock_repair.tcl constraints/fhc_slice_func.sdc
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.mk
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/clock_route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_repair.tcl constraints/fhc_slice_func.sdc
+ROUTE_GLOBAL_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.mk
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/clock_route.mk
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/clock_route.mk flow/final_report.tcl
 
 define stamp
@@ -69,7 +71,10 @@ $(STAMPS)/place.sum: $(RESULTS)/3_3_place_gp.odb FORCE
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
 
-$(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
+$(STAMPS)/route-global.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_GLOBAL_INPUTS))
+
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(STAMPS)/final.sum: $(RESULTS)/5_route.odb FORCE
@@ -102,9 +107,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-# Global and detailed routing with fill cells
+# Global routing
+# The flow's own route target always repeats global routing, so the two steps have targets of their own.
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route-global.sum
+	$(ORFS) do-5_1_grt
+
+# Detailed routing with fill cells
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and GDS
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sum

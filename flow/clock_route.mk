@@ -7,7 +7,7 @@ export FHC_SDC = $(PROJECT_DIR)/constraints/fhc_slice_func.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Routing and GDS

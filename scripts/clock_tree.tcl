@@ -27,7 +27,17 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 # Load the database with the tree built
 read_db $::env(CLOCK_DB)
 set clock_tree_built 1
+
+# Leave the test controls switching, as the flow does
+# Under case analysis the always-open unit gates have a constant enable, and OpenSTA then passes no
+# rising edge through them, which would leave their registers and SRAMs out of the figures.
+set ::env(FHC_TEST_FREE) 1
 read_sdc $::env(CLOCK_SDC)
+
+# Take off the OCV derates
+# They belong to the timing checks. With them the earliest arrival would be derated early and the
+# latest late, which adds 10% of the latency to the skew.
+unset_timing_derate
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
@@ -63,17 +73,16 @@ lassign [lindex $values 1] register_max register_max_pin
 puts [format "Registers: earliest %.1f ps at %s" $register_min $register_min_pin]
 puts [format "Registers: latest   %.1f ps at %s" $register_max $register_max_pin]
 
-# Read the latency of every SRAM clock pin from a path it launches
+# Read the clock arrival at every SRAM clock pin
+# A launched path is not used, because an SRAM whose outputs reach only unclocked logic has none.
 set sram_min ""
 set sram_max ""
 set srams 0
 foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
-  set pin [get_pins [get_full_name $inst]/clk]
-  sta::redirect_string_begin
-  report_checks -from $pin -path_delay max -format full -digits 1 -unconstrained
-  set path [sta::redirect_string_end]
-  if {![regexp {\n\s*[-0-9.]+\s+([-0-9.]+) \^ \S+/clk \(fakeram} $path -> value]} {
-    puts "FAIL: no launched path gives the clock latency of [get_full_name $pin]"
+  set pin [get_pins -of_objects $inst -filter "name == clk"]
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || $value < 0 || $value > 1e6} {
+    puts "FAIL: no clock arrives at [get_full_name $pin] ($value)"
     exit 1
   }
   incr srams
