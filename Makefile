@@ -242,6 +242,22 @@ clock-tree: $(RESULTS)/6_final.gds
 	    CLOCK_SPEF=$(RESULTS)/6_final.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl || exit 1; \
 	done
 
+# Hand-off views: GDS, abstract, timing views at SS and FF, netlist, parasitics and constraints
+VIEWS = build/views
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/fhc_slice_func.sdc VIEW_OUT=$(VIEWS) \
+	    openroad -no_splash -exit -threads $(THREADS) flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fhc_slice.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fhc_slice.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fhc_slice.spef
+	cp constraints/fhc_slice_func.sdc constraints/fhc_slice_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
 # Full sign-off from a clean checkout
 # The command's own checks run first. The project's scripts then run even if the command failed,
 # and the summary lists every outcome.

@@ -53,7 +53,7 @@ Plan
      - A stock tree on this die reads about 300 ps in LVT before the 220 um trunk, so insertion came to about 380 ps. Mixed gate levels with a trunk of its own had given 84 ps of skew, over 80.
      - serious
      - A stage-by-stage insertion budget, an SLVT trunk at double width and spacing on M6 and M7, one level of unit gates for every sink, and synthesis gates only at the leaves.
-     - ``scripts/clock_tree.tcl`` on the tree of run 9: 567 ps of insertion and 233 ps of skew at SS, so the finding is not yet closed (``runs/clock_tree_first.rst``, ``signoff/pending``).
+     - ``scripts/clock_tree.tcl`` at SS on placement parasitics: 539 ps of insertion and 187 ps of skew on the stock tree of run 9, and 449 ps and 102 ps on the planned trunk of run 11, which meets both limits at FF. The finding is not yet closed (``runs/clock_tree_first.rst``, ``runs/clock_tree_second.rst``, ``signoff/pending``).
    * - R9
      - The sign-off command adds ``power.macro_mw`` to each SRAM's Liberty power, which already counts 2.87 mW at 1.02 GHz, so 3 mW counted about 5.9 mW each. The feed model had been measured at 1.6 W/mm2, while the basis rows reach about 4.3 W/mm2.
      - serious

@@ -3,6 +3,7 @@
 # Balance the tree and hang the SRAMs on it
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
+estimate_parasitics -placement
 
 # Save the tree before repair
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
