@@ -321,10 +321,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 global_connect
 
-# Give the trunk double width and spacing
-# The trunk is every clock net above the unit clock gates.
+# Give the trunk double width on M6 and M7 and double spacing on M4 to M7
+# The trunk is every clock net above the unit clock gates. A double-width wire on M4 or M5 left
+# markers where it met a cell or port pin, which detailed routing could not remove.
 create_ndr -name clock_trunk \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M4 0.024 M5 0.024 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk [list [$block findNet clk]]
 set index 0

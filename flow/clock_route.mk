@@ -14,4 +14,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # The fakeram macros have no layout, only an abstract.
 export GDS_ALLOW_EMPTY = fakeram.*
 export SKIP_REPORT_METRICS = 1
+
+# Stop detailed routing after 20 passes
+# On run 9 the last 12 markers stayed from pass 12 on, and each later pass took three minutes.
+# Markers left at the end are repaired by the ECO.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

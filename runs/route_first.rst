@@ -32,14 +32,28 @@ Detailed routing started with no overflow and setup met on global-route parasiti
     Total wire length = 865418 um.
     Total number of vias = 1170425.
 
-The second pass brought the markers down to 5,913, and the third was running at 5,483 when this record was written::
+The run was cut by the end of a session in its third pass, and detailed routing was started again from the same global-route database, at 10 threads. The markers after each pass were::
 
-    [INFO DRT-0199]   Number of violations = 36764.
-    [INFO DRT-0199]   Number of violations = 5913.
+    pass  0: 36,764     pass  5: 31     pass 10: 15
+    pass  1:  5,913     pass  6: 28     pass 11: 15
+    pass  2:  4,699     pass  7: 27     pass 12: 12
+    pass  3:    385     pass  8: 27     pass 13: 12
+    pass  4:    101     pass  9: 21
 
-Detailed routing had not finished when this record was written, so fill, the final report, the GDS and the whole sign-off run have not been made on this design yet. The layout picture in the README is the clock tree database of run 9.
+Every marker left at pass 10 is a ``Rect Only`` shape on one of three trunk nets with the double-width rule, where the wide wire meets a pin on M4 or M5: the clock port, the net from the root buffer to the ingress and tracker gates, and a delay net ahead of the basis bank's gate::
+
+    violation type: Rect Only
+        srcs: net:clk
+        bbox = (3.1680, 0.0960) - (3.1920, 0.1440) on Layer M5
+    violation type: Rect Only
+        srcs: net:clknet_1_0_0_clk
+        bbox = (63.3720, 117.2520) - (63.3960, 117.2880) on Layer M4
+
+Passes 6 to 13 took about three minutes each and removed 19 markers in all, so the remaining 50 passes of the router's limit of 64 would have taken about two and a half hours. The run was stopped at pass 14, after 2 hours 40 minutes, because the machine's memory cannot hold two detailed routes, and run 12 (the registered release and the planned trunk) had reached detailed routing. Run 9 therefore has no GDS and no whole sign-off run.
+
+Two changes follow for the flow: the trunk's rule keeps the wire width of M4 and M5 at the default and doubles only their spacing, so that the wide wire stays on M6 and M7 as the plan has it, and detailed routing stops after 20 passes, leaving any last markers to the ECO.
 
 What was not checked
 --------------------
 
-Timing after detailed routing, extracted parasitics, DRC, LVS, IR drop and power have not been run.
+Timing after detailed routing, extracted parasitics, DRC, LVS, IR drop and power have not been run on run 9.
