@@ -14,16 +14,19 @@ Run    RTL                             Stage reached     WNS (ps)  TNS (ns)   Ho
 6      7f1fe2e                         detailed place    -393      -9.4       not read  n/a       n/a  not read     ``place_second.rst``
 7      3d500d5, ingress region         detailed place    -80       -0.17      -10.5 ps  n/a       n/a  not read     ``place_second.rst``
 8      trial snapshot read, not kept   detailed place    -100      -0.12      -7.9 ps   n/a       n/a  not read     ``place_second.rst``
-9      3d500d5, flow dbf2f15           global route (2)  +0.2      0          met (3)   0         n/a  not read     ``clock_tree_first.rst``, ``route_first.rst``
+9      3d500d5, flow dbf2f15           detailed route (2)  +0.2      0          met (3)   0         n/a  not read     ``clock_tree_first.rst``, ``route_first.rst``
 10     release registered              detailed place    +22.6     0          not read  n/a       n/a  30,038 (1)   ``place_third.rst``
 11     3d500d5, own trunk (4)          clock tree        not read  not read   not read  n/a       n/a  not read     ``clock_tree_second.rst``
+12     5d0fe4f, flow d76f23b           detailed route    +8.2 (5)  0          met (5)   0         27   not read     ``route_second.rst``
 =====  ==============================  ================  ========  =========  ========  ========  ===  ===========  ===================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
 
-(2) Detailed routing of run 9 was still running at the end of the session. Its first pass left 36,764 markers and its second 5,913.
+(2) Detailed routing of run 9 was stopped at its 14th pass with 12 markers (``route_first.rst``).
 
 (3) Within the flow's 15 ps margin at FF on global-route parasitics, after 7,460 hold buffers at the clock tree and 1,171 at global route. Right after the tree it was -46 ps.
+
+(5) At global route, after repair. Hold within the flow's 15 ps margin at FF. The DRC column is the router's own marker count.
 
 (4) Run 11 builds the tree on run 9's placement and stops before repair: 448.6 ps of insertion and 101.5 ps of skew at SS.
 

@@ -4,51 +4,53 @@
 
 ![Slice layout](runs/layout.png)
 
-This revision is not signed off. The RTL is frozen at commit 3d500d5. The figures below come from that RTL with the flow of commit dbf2f15 (runs 7 and 9), unless a row names another run. Run 9 has reached detailed routing, which had not finished at the time of these figures, so no GDS and no whole sign-off run exist yet. The picture shows the clock tree database of run 9.
+This revision is not signed off. The RTL was frozen at commit 3d500d5 and changed once since, at commit 5d0fe4f, to register the tracker's snapshot release in the ingress (`doc/plan.rst`, RTL freeze). Rows marked run 10 to 12 come from that RTL, rows marked run 7 or 9 from the frozen one. Run 12 has the planned clock trunk (commit d76f23b). It is routed with 27 router markers left, and its fill, GDS and whole sign-off run had not finished at the time of these figures. The picture shows the clock tree database of run 9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not run on a routed database yet; lock, design, bench, coverage, mutants and size pass | `signoff run --only` |
+| Sign-off | SIGNOFF PASS | not run on a routed database yet; lock, design, bench, coverage and mutants pass | `signoff run --only` on commit 5d0fe4f |
 | Throughput | 64 cycles a vector (locked), 86 at three lanes | 85.96 cycles a vector, sustained over 1,680 vectors with headers and swaps | bench run `workload` |
 | Tracker update | 990 cycles | 910 cycles | every bench run that updates |
-| Coverage | 90% of lines and branches | 99.88% of lines, 99.71% of branches, one exclusion | `signoff run --only coverage` on commit 34cfabd |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `make ci` on a clean clone of commit ff2ba00 |
+| Coverage | 90% of lines and branches | passes, one exclusion | `signoff run --only coverage` on commit 5d0fe4f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff run --only mutants` on commit 5d0fe4f |
 | Lanes | 3 to 5, nearest 50,000 cells | 3 | `runs/synth_first.rst` |
-| Cells | about 50,000 planned, 100,000 locked ceiling | 99,664 synthesized, 94,770 placed, 105,214 after the clock tree | runs 7 and 9 |
-| Setup at SS, 0.980 ns, placed | within 49 ps (5% of the period) | -79.9 ps on 4 endpoints, before repair | run 7, `runs/place_second.rst` |
-| Setup at SS after the tree and at global route | 0 | +1.7 ps and +0.2 ps after repair | run 9 |
-| Hold at FF after global route | 0, with 15 ps margin in the flow | met within the margin after 7,460 + 1,171 hold buffers | run 9 |
-| Global route overflow | 0 | 0 | run 9 |
+| Cells | about 50,000 planned, 100,000 locked ceiling | 100,287 synthesized, 103,281 placed | run 10 |
+| Setup at SS, 0.980 ns, placed | within 49 ps (5% of the period) | +22.6 ps, before repair | run 10, `runs/place_third.rst` |
+| Setup at SS after the tree and at global route | 0 | +1.1 ps and +8.2 ps after repair | run 12 |
+| Hold at FF after global route | 0, with 15 ps margin in the flow | met within the margin after 5,750 + 574 hold buffers | run 12 |
+| Global route overflow | 0 | 0 | run 12 |
+| Detailed route | no markers | 27 `Rect Only` markers, all on double-width trunk nets at pins | run 12, `runs/route_second.rst` |
 | SLVT share | 25% at most | 12.9% after the clock tree | run 9, `scripts/slvt_share.tcl` |
-| Outline | 1.4:1 at 53% | 284.256 x 203.040 um core, 52.5% at floorplan | run 7, floorplan check |
+| Outline | 1.4:1 at 53% | 284.256 x 203.040 um core, 52.7% at floorplan | run 10, floorplan check |
 | Scan | 16 balanced chains | 16 chains of 768 or 769 flops, synchronizer mid-chain; shift simulation passes on the placed netlist | run 7, `make scan-shift` |
 | Reset | no control output unknown after reset | passes at the 8-cycle minimum, fails without reset | `make reset-four-state` |
-| Insertion delay | 350 ps | 567 ps at SS, 404.5 ps at FF | run 9, `scripts/clock_tree.tcl` |
-| Skew | 80 ps | 233 ps at SS, 182 ps at FF | run 9, `scripts/clock_tree.tcl` |
+| Insertion delay | 350 ps | 450.9 ps at SS, 302.7 ps at FF, on placement parasitics before repair | run 12, `scripts/clock_tree.tcl` |
+| Skew | 80 ps | 114.0 ps at SS, 83.9 ps at FF, as above | run 12, `scripts/clock_tree.tcl` |
 | IR drop | 3% per rail | not run yet, feed points set in the configuration | |
 | 1.06 GHz ECO revision | within 3% of instances | not started | |
 
 ## What is closed
 
 - The specification, the reference model, the RTL at full size, the self-checking bench (12 runs), coverage and mutants.
-- The flow from synthesis through global routing with no overflow: floorplan, macro and pin placement, power grid to M9, scan replacement and stitching, placement, clock tree with the SRAM clock pins on the register tree, and repair at both corners. The detailed routing, fill, final report and GDS stages are written and were started on run 9.
+- The flow from synthesis through detailed routing: floorplan, macro and pin placement, power grid to M9, scan replacement and stitching, placement, the planned clock trunk from the southwest pin with the unit trees balanced behind their gates and the SRAM clock pins fed from their gates, repair at both corners, and routing with no global-route overflow.
+- Placed setup at SS within 5% of the period (+22.6 ps, run 10), after the RTL change that registers the snapshot release.
 - The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state reset simulation, the SLVT share and the insertion delay and skew script. Each was seen to fail on a bad input or a failing design.
-- RTL freeze at commit 3d500d5 (`doc/plan.rst`, RTL freeze).
+- RTL freeze at commit 3d500d5, with one change since (`doc/plan.rst`, RTL freeze).
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Placed setup misses the 5% target by 31 ps on four endpoints (`placed_wns`), the ingress register that gives the tracker the head slot's RB. The repair after the clock tree closes it.
-- The clock tree misses both limits (`clock_insertion_delay`, `clock_skew`). The port net was buffered by repair instead of being built as the planned trunk, the tree builder added balancing buffers ahead of the unit gates, and the SRAMs of basis copy B are clocked late. Design review finding R8 is therefore not closed. The skew cost 8,631 hold buffers.
-- Detailed routing of run 9 had not finished. Its first pass left 36,764 markers and its second 5,913 (`runs/route_first.rst`). The GDS, the whole sign-off run in both modes at every corner, IR drop, power, DRC and LVS, the scan shift on the final netlist and `make signoff` from a clean checkout are therefore still to be made.
+- The clock tree misses insertion delay and skew at SS (`clock_insertion_delay`, `clock_skew`), 450.9 ps and 114.0 ps on run 12, against 539.1 ps and 187.2 ps for the stock tree of run 9. The trunk reaches the gates at 160 to 230 ps, where the plan has 95, and the tracker's tree takes about 190 ps below its gate. Design review finding R8 is therefore not closed (`runs/clock_tree_second.rst`).
+- Run 12's detailed route left 27 markers, all where a double-width trunk wire on M4 or M5 meets a pin. The flow now keeps those layers at their default width, which takes effect from the next tree.
+- The GDS, the whole sign-off run in both modes at every corner, IR drop, power, DRC and LVS, the scan shift on the final netlist, the hand-off views (`make views`, written but not yet run) and `make signoff` from a clean checkout are still to be made. Run 9 was stopped in detailed routing (`runs/route_first.rst`), and run 12's fill and GDS were running at the time of these figures.
 - The locked throughput goal of 64 cycles assumes four lanes. The first synthesis counted 124,583 cells at four lanes, so the plan's rule set three lanes, which gives 86 cycles. The goal stays in `signoff/pending` as misstated by the limit.
 - The 1.06 GHz ECO revision has not been started.
-- `make ci` took 54 minutes at 4 threads from an empty build folder, against an aim of 20 (`runs/README.rst`). Mutants take 8.5 minutes of it, and synthesis and placement most of the rest.
+- CI took 36 minutes on the last landing, against an aim of 20. Mutants take about 9 minutes of it, and synthesis and placement most of the rest.
 
 ## Known weaknesses
 
-- Four mutants survive, within the bars of the mutants check: a carry bit of the tracker's scaling adder, an extra correlation read while the tracker's sequencer stalls (its data are not used), the SRAM chip enable in scan shift (the bench holds `scan_en` low), and the ingress branch at `rtl/fhc_ingress.sv` line 261 that sets the next subcarrier in the discard state. The last one cannot change an output by reasoning, since the fill flag it would act on is never set in that state, but the command's proof did not finish and it stays a survivor.
+- Four mutants survive, within the bars of the mutants check: a carry bit of the tracker's scaling adder, an extra correlation read while the tracker's sequencer stalls (its data are not used), the SRAM chip enable in scan shift (the bench holds `scan_en` low), and the ingress branch at `rtl/fhc_ingress.sv` line 262 that sets the next subcarrier in the discard state. The last one cannot change an output by reasoning, since the fill flag it would act on is never set in that state, but the command's proof did not finish and it stays a survivor.
 - Two coverage points are not reached: the default arm of the tracker sequencer's phase case, which no phase code reaches, and the saturation of a status counter, which needs 65,535 events.
 - The basis bank holds a swap while a bin has writes queued. The window is a few cycles wide, and no bench run places a swap in it.
 - The cell count is twice the plan. The ingress vector buffers, the lanes' antenna multiplexers and the tracker's operand registers take most of the excess (`runs/synth_first.rst`).
