@@ -29,7 +29,12 @@ Markers after each pass::
 
 The 27 markers left are all ``Rect Only`` shapes on four trunk nets with the double-width rule (the clock port, two trunk buffers' nets and the reset synchronizer's branch), the same fault as on run 9. The rule of commit 5214b48 keeps M4 and M5 at their default width and applies from the next tree onward. Detailed routing gave 853,524 um of wire and 1,119,315 vias.
 
+Fill and GDS
+------------
+
+Fill, extraction, the final report and the GDS merge finished (``6_final.odb``, ``6_final.spef``, ``6_final.v`` and a 157 MB ``6_final.gds``). The whole sign-off run on them, ``signoff run signoff/fhc_slice.toml -j 12``, was started from a checkout of commit d76f23b and had not finished when this record was written.
+
 What was not checked
 --------------------
 
-Fill, the final report, the GDS and the whole sign-off run of run 12 had been started but had not finished when this record was written. Timing on extracted parasitics, DRC, LVS, IR drop and power have not been read.
+Timing on extracted parasitics, DRC, LVS, IR drop, power, the scan shift on the final netlist and the hand-off views have not been read on run 12. No layout picture of the routed block has been made yet.

@@ -4,7 +4,7 @@
 
 ![Slice layout](runs/layout.png)
 
-This revision is not signed off. The RTL was frozen at commit 3d500d5 and changed once since, at commit 5d0fe4f, to register the tracker's snapshot release in the ingress (`doc/plan.rst`, RTL freeze). Rows marked run 10 to 12 come from that RTL, rows marked run 7 or 9 from the frozen one. Run 12 has the planned clock trunk (commit d76f23b). It is routed with 27 router markers left, and its fill, GDS and whole sign-off run had not finished at the time of these figures. The picture shows the clock tree database of run 9.
+This revision is not signed off. The RTL was frozen at commit 3d500d5 and changed once since, at commit 5d0fe4f, to register the tracker's snapshot release in the ingress (`doc/plan.rst`, RTL freeze). Rows marked run 10 to 12 come from that RTL, rows marked run 7 or 9 from the frozen one. Run 12 has the planned clock trunk (commit d76f23b). It is routed to GDS with 27 router markers left, and its whole sign-off run had not finished at the time of these figures. The picture shows the clock tree database of run 9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Every open item stands in `signoff/pending` with its figure.
 
 - The clock tree misses insertion delay and skew at SS (`clock_insertion_delay`, `clock_skew`), 450.9 ps and 114.0 ps on run 12, against 539.1 ps and 187.2 ps for the stock tree of run 9. The trunk reaches the gates at 160 to 230 ps, where the plan has 95, and the tracker's tree takes about 190 ps below its gate. Design review finding R8 is therefore not closed (`runs/clock_tree_second.rst`).
 - Run 12's detailed route left 27 markers, all where a double-width trunk wire on M4 or M5 meets a pin. The flow now keeps those layers at their default width, which takes effect from the next tree.
-- The GDS, the whole sign-off run in both modes at every corner, IR drop, power, DRC and LVS, the scan shift on the final netlist, the hand-off views (`make views`, written but not yet run) and `make signoff` from a clean checkout are still to be made. Run 9 was stopped in detailed routing (`runs/route_first.rst`), and run 12's fill and GDS were running at the time of these figures.
+- The GDS, the whole sign-off run in both modes at every corner, IR drop, power, DRC and LVS, the scan shift on the final netlist, the hand-off views (`make views`, written but not yet run) and `make signoff` from a clean checkout are still to be made. Run 9 was stopped in detailed routing (`runs/route_first.rst`). Run 12 has a GDS, and its sign-off run had been started but had not finished.
 - The locked throughput goal of 64 cycles assumes four lanes. The first synthesis counted 124,583 cells at four lanes, so the plan's rule set three lanes, which gives 86 cycles. The goal stays in `signoff/pending` as misstated by the limit.
 - The 1.06 GHz ECO revision has not been started.
 - CI took 36 minutes on the last landing, against an aim of 20. Mutants take about 9 minutes of it, and synthesis and placement most of the rest.
