@@ -47,7 +47,8 @@ CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/clock_route.mk flow/cloc
 ROUTE_GLOBAL_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.mk flow/global_route.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/clock_route.mk
 ROUTE_REPAIR_INPUTS = $(RESULTS)/5_2_route.odb flow/config.mk flow/clock_route.mk flow/route_repair.tcl flow/route_repair_detail.tcl flow/routed_eco.tcl flow/global_route.tcl
-ROUTE_SWAP_INPUTS = $(RESULTS)/5_3_fillcell.odb flow/config.mk flow/routed_eco.tcl flow/route_swap.tcl flow/vt_swap.tcl
+ROUTE_SWAP_INPUTS = $(RESULTS)/5_3_fillcell.odb flow/config.mk flow/routed_eco.tcl flow/route_swap.tcl flow/route_swap_apply.tcl \
+  flow/vt_swap.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/clock_route.mk flow/final_report.tcl
 
 define stamp
@@ -134,6 +135,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route-repair.sum
 # Vt swaps for the last hold endpoints, on the final routing
 $(RESULTS)/5_route.odb: $(STAMPS)/route-swap.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap.tcl RUN_LOG_NAME_STEM=5_4_route_swap
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_route_swap_apply
 	$(ORFS) do-5_route.sdc
 
 # Metal fill, final report and GDS
@@ -163,13 +165,15 @@ $(ECO_RESULTS)/6_0_eco_route.odb: $(STAMPS)/eco.sum
 	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 
 # Vt swaps on the ECO's routing
-ECO_SWAP_INPUTS = $(ECO_RESULTS)/6_0_eco_route.odb flow/config.mk flow/routed_eco.tcl flow/vt_swap.tcl eco/timing_eco_swap.tcl
+ECO_SWAP_INPUTS = $(ECO_RESULTS)/6_0_eco_route.odb flow/config.mk flow/routed_eco.tcl flow/vt_swap.tcl eco/timing_eco_swap.tcl \
+  eco/timing_eco_swap_apply.tcl
 
 $(STAMPS)/eco-swap.sum: $(ECO_RESULTS)/6_0_eco_route.odb FORCE
 	$(call stamp,$(ECO_SWAP_INPUTS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco-swap.sum
 	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
+	$(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco_swap_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_swap_apply
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) $(ECO_SETTINGS) do-6_report do-gds

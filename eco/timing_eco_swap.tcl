@@ -14,11 +14,7 @@ report_routed_figures "before the Vt swaps"
 # Swap the endpoints that the second routing moved
 # Registers stay frozen, so only the cells between them are swapped, and the SLVT share stays under
 # its cap of 25%.
-swap_vt_for_setup 5 5 0 0.25
-swap_vt_for_hold 5 5 0
+set swaps [swap_vt_for_setup 5 5 0 0.25]
+lappend swaps {*}[swap_vt_for_hold 5 5 0]
 report_routed_figures "after the Vt swaps"
-
-# Save the fill stage of the ECO variant
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+write_swaps $swaps $::env(RESULTS_DIR)/6_0_eco_swap.txt

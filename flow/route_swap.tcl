@@ -12,6 +12,6 @@ report_routed_figures "before the Vt swaps"
 # Swap the last hold endpoints to slower cells
 # Routing the block again after the repair stage moves hold by up to 35 ps on a few endpoints, more than
 # the repair's margin can cover without buffering thousands of paths. The swaps need no routing.
-swap_vt_for_hold 5 10 1
+set swaps [swap_vt_for_hold 5 10 1]
 report_routed_figures "after the Vt swaps"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_swaps $swaps $::env(RESULTS_DIR)/5_4_route_swap.txt

@@ -2,6 +2,9 @@
 
 # The three Vt flavours of an ASAP7 cell share their footprint and pins and differ only in the implant
 # layers, so a swap keeps every routed wire valid and needs no routing.
+# The swaps are chosen in one session and applied in another, because extraction reorders the routed
+# wires in the database and drops the router's patches, which left 10 M2 shapes out of run 17's first
+# GDS.
 set vt_order {SL L R}
 
 # Return the master one Vt step slower or faster, or nothing
@@ -162,4 +165,37 @@ proc swap_vt_for_setup {setup_margin hold_margin allow_registers slvt_cap {max_r
   }
   puts "Vt swaps for setup: [expr {[llength $swaps] / 3}] cells"
   return $swaps
+}
+
+# Write the chosen swaps, one cell a line with its old and new master
+proc write_swaps {swaps file} {
+  set out [open $file w]
+  foreach {cell before after} $swaps {
+    puts $out "$cell $before $after"
+  }
+  close $out
+  puts "Vt swaps: [expr {[llength $swaps] / 3}] cells written to $file"
+}
+
+# Apply the swaps of a list to a database that was never extracted
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  set count 0
+  set source [open $file]
+  foreach line [split [read $source] "\n"] {
+    if {$line eq ""} continue
+    lassign $line cell before after
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "Vt swaps: no cell $cell"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $before && $master ne $after} {
+      error "Vt swaps: $cell is $master, not $before"
+    }
+    replace_cell $cell $after
+    incr count
+  }
+  close $source
+  puts "Vt swaps: $count cells applied from $file"
 }
