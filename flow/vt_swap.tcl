@@ -187,6 +187,9 @@ proc apply_swaps {file} {
     lassign $line cell before after
     set inst [$block findInst $cell]
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    }
+    if {$inst eq "NULL"} {
       error "Vt swaps: no cell $cell"
     }
     set master [[$inst getMaster] getName]
