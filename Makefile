@@ -424,6 +424,26 @@ clock-tree: $(RESULTS)/6_final.gds
 	done; \
 	exit $$status
 
+# The ECO revision must read the base's tree unchanged
+.PHONY: eco-clock-tree
+eco-clock-tree: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=constraints/fhc_slice_func.sdc \
+	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Worst stream port paths of each revision, with the budgets that the constraints leave outside
+.PHONY: port-paths port-paths-eco
+port-paths: $(RESULTS)/6_final.gds
+	PORT_ODB=6_final.odb PORT_SDC=6_final.sdc PORT_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_paths.tcl RUN_LOG_NAME_STEM=port_paths
+
+port-paths-eco: $(ECO_RESULTS)/6_final.gds
+	PORT_ODB=6_final.odb PORT_SDC=6_final.sdc PORT_SPEF=$(CURDIR)/$(ECO_RESULTS)/6_final.spef \
+	  $(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/scripts/port_paths.tcl RUN_LOG_NAME_STEM=port_paths
+
 # Slack spread between the first routing and the final one
 # The repair stage routes the block again, and its margins must cover what that moves.
 .PHONY: route-spread route-spread-bad
@@ -484,6 +504,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_ECO_OUT = build/signoff/eco
 SIGNOFF_CHECKS = reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
   scan-shift scan-shift-broken slvt-share slvt-share-bad clock-tree check-floorplan eco-touched eco-touched-bad eco-slvt-share \
+  eco-clock-tree port-paths port-paths-eco \
   sram-gate-bad
 
 .PHONY: signoff

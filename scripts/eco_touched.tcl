@@ -8,9 +8,25 @@ proc read_cells {file} {
   foreach inst [[[$db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    dict set cells [$inst getName] [list [$master getName] [$inst getLocation]]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+      lappend inputs [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] $inputs]
   }
   return [list $db $cells]
+}
+
+# Proc to tell a pin swap, the same input nets on other pins, from a net that a buffer split
+proc pins_swapped {before after} {
+  if {$before eq $after} {
+    return 0
+  }
+  set nets_before [lsort [dict values $before]]
+  set nets_after [lsort [dict values $after]]
+  return [expr {$nets_before eq $nets_after}]
 }
 
 puts "ECO cells: start $::env(ECO_START)"
@@ -24,7 +40,7 @@ if {[info exists ::env(ECO_SPOIL)]} {
 }
 
 # Sort every cell of either database
-set counts [dict create added 0 removed 0 resized 0 vt_swapped 0 moved 0]
+set counts [dict create added 0 removed 0 resized 0 vt_swapped 0 moved 0 pins_swapped 0]
 set lines {}
 dict for {name cell} $final {
   if {![dict exists $start $name]} {
@@ -41,6 +57,9 @@ dict for {name cell} $final {
   } elseif {[lindex [dict get $start $name] 1] ne [lindex $cell 1]} {
     dict incr counts moved
     lappend lines "moved   $name"
+  } elseif {[pins_swapped [lindex [dict get $start $name] 2] [lindex $cell 2]]} {
+    dict incr counts pins_swapped
+    lappend lines "pins_swapped $name"
   }
 }
 dict for {name cell} $start {
