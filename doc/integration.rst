@@ -8,16 +8,16 @@ The slice is delivered in two revisions built from the same RTL and constraints.
 =========  ========  =======  ========================================================  ==============
 Revision   Clock     Run      Final database                                            State
 =========  ========  =======  ========================================================  ==============
-Base       0.980 ns  run 16   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    not signed off
-ECO        0.943 ns  run 15   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     not signed off
+Base       0.980 ns  run 17   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    not signed off
+ECO        0.943 ns  run 19   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     not signed off
 =========  ========  =======  ========================================================  ==============
 
-Neither revision is signed off. The open items are listed at the end of this page.
+Both revisions give SIGNOFF PASS in run 19, but neither is signed off, because the clock tree misses its insertion delay and skew at SS. The open items are listed at the end of this page.
 
 Pins
 ----
 
-Every signal pin sits on the die boundary and is 0.024 um wide and 0.192 um deep. The pins are placed by ``flow/pins.tcl`` and listed below from the south end of an edge to the north, or from the west end to the east, as read from run 14's final database. Run 15 keeps the same pins, in the same order, which its frozen check confirms. No signal pin lies on the north edge.
+Every signal pin sits on the die boundary and is 0.024 um wide and 0.192 um deep. The pins are placed by ``flow/pins.tcl`` and listed below from the south end of an edge to the north, or from the west end to the east, as read from run 14's final database. ``flow/pins.tcl`` has not changed since, and the ECO revision of run 19 keeps the same pins in the same order, which its frozen check confirms. No signal pin lies on the north edge.
 
 =======  =====  ============================================================================  =====================  ==========
 Edge     Layer  Pins, in order                                                                Position (um)          Pitch (um)
@@ -37,20 +37,20 @@ The west pins stop below the north row of SRAMs and the east pins start above th
 Clock
 -----
 
-``clk`` enters at the southwest corner, where the chip's clock spine ends. It drives one SLVT buffer (``clkbuf_trunk_0``, BUFx16f) beside the pin, and a trunk of three more such buffers runs north and then east across the core at y = 78 um, on M6 and M7 (run 16). Each unit clock gate hangs on the trunk net that passes nearest, and every register and SRAM sits one gate level below it. In scan shift the same pin carries the scan clock.
+``clk`` enters at the southwest corner, where the chip's clock spine ends. It drives one SLVT buffer (``clkbuf_trunk_0``, BUFx16f) beside the pin, and a trunk of three more such buffers runs north and then east across the core at y = 78 um, on M6 and M7 (runs 16 and 17). Each unit clock gate hangs on the trunk net that passes nearest, and every register and SRAM sits one gate level below it. In scan shift the same pin carries the scan clock.
 
 You must balance the slice against its neighbours with the insertion delay below. It is the latest arrival at any register or SRAM clock pin, measured from ``clk`` by ``scripts/clock_tree.tcl`` on the final database with its extracted parasitics and without OCV derates. Skew is the spread between the earliest and the latest of those arrivals. These are the current figures, and they will change when the tree is reworked.
 
 =========  ======  ================  ================  ===========  ===========================================
 Revision   Corner  Insertion delay   Skew              Run          Source
 =========  ======  ================  ================  ===========  ===========================================
-Base       SS      369.9 ps          88.5 ps           run 16       ``make clock-tree`` on the final database
-Base       FF      243.6 ps          54.3 ps           run 16       ``make clock-tree`` on the final database
-ECO        SS      443.2 ps          126.7 ps          run 15       ``scripts/clock_tree.tcl`` on the ECO's final database
-ECO        FF      275.5 ps          67.9 ps           run 15       ``scripts/clock_tree.tcl`` on the ECO's final database
+Base       SS      369.9 ps          88.5 ps           run 17       ``make clock-tree`` on the final database
+Base       FF      243.6 ps          54.3 ps           run 17       ``make clock-tree`` on the final database
+ECO        SS      368.6 ps          87.6 ps           run 19       ``make eco-clock-tree`` on the ECO's final database
+ECO        FF      243.9 ps          54.9 ps           run 19       ``make eco-clock-tree`` on the ECO's final database
 =========  ======  ================  ================  ===========  ===========================================
 
-The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so both revisions miss at SS and pass at FF. At SS in run 16 the latest sink is an ingress register and the earliest is the clock pin of basis SRAM A3, at 281.4 ps. The ECO figures are those of run 15, on run 14's base, and change when the ECO is made again on run 16's base. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
+The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so both revisions miss at SS and pass at FF. At SS in run 17 the latest sink is an ingress register and the earliest is the clock pin of basis SRAM A3, at 281.4 ps. The ECO keeps the base's tree cells and connections, but it routes the block again, clock nets included, so its figures differ from the base's by up to 1.3 ps. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
 
 Port budgets
 ------------
@@ -68,7 +68,7 @@ Ports                                                                     Edge  
 ``rst_n``, wire delay to the first synchronizer stage                     west   in         50%     490 ps    472 ps
 ========================================================================  =====  =========  ======  ========  ========
 
-The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The budgets are locked limits of the sign-off configuration, and the sign-off runs of runs 14 and 15 time the ports against them.
+The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The budgets are locked limits of the sign-off configuration, and the sign-off runs of run 19 time the ports against them. At SS the least slack of any port path is 48.4 ps in the base and 30.4 ps in the ECO, both from ``m_axis_tready`` into the egress output register (``make port-paths`` and ``make port-paths-eco``).
 
 Reset
 -----
@@ -87,7 +87,7 @@ Chains                             Length         Output
 1 to 7, 9 to 15                    768 flops      the pattern as shifted in
 =================================  =============  =====================================================
 
-The chains hold 12,286 flops in all (run 16). The scan flop of the kit has only an inverting output, so each chain inverts its data once for every flop, and a chain of odd length returns the pattern inverted. The three stages of the reset synchronizer are flops 565 to 567 of chain 3, consecutive and away from the chain's ends. The stitcher writes the order of every chain to ``scan_chains.txt`` in the flow's report folder, which is the file to give your test pattern tools. The scan ports have 50% of the period in and out at both clocks (5 ns at 10 ns in shift mode). ``make scan-shift`` shifts through every chain of the final netlist and passes on run 16. No test patterns have been generated.
+The chains hold 12,286 flops in all (run 17). The scan flop of the kit has only an inverting output, so each chain inverts its data once for every flop, and a chain of odd length returns the pattern inverted. The three stages of the reset synchronizer are flops 565 to 567 of chain 3, consecutive and away from the chain's ends. The stitcher writes the order of every chain to ``scan_chains.txt`` in the flow's report folder, which is the file to give your test pattern tools. The scan ports have 50% of the period in and out at both clocks (5 ns at 10 ns in shift mode). ``make scan-shift`` shifts through every chain of the final netlist and passes on run 17's base. The ECO changes no flop and no chain. No test patterns have been generated.
 
 Supplies
 --------
@@ -103,7 +103,7 @@ VDD   35     12.16 + 40 i, i = 0 to 6              12.16 + 40 j, j = 0 to 4     
 VSS   35     32.16 + 40 i, i = 0 to 6              32.16 + 40 j, j = 0 to 4              105
 ====  =====  ====================================  ====================================  ===========
 
-The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. Run 16 uses 1.69% on its worst rail, 56% of the slice's share. The analysis counts every SRAM at no less than 3 mW, one access per cycle, and the whole slice draws 94.9 mW at TT on the bench's sustained workload, 62.3 mW of it in the SRAMs with the limits' top-up (run 16). These power and IR figures are estimates, because the SRAM power comes from typical-only models.
+The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. The base uses 1.69% on its worst rail, 56% of the slice's share, and the ECO revision 1.75%, 58% of it (run 19). The analysis counts every SRAM at no less than 3 mW, one access per cycle. On the bench's sustained workload at TT the base draws 94.9 mW, 62.3 mW of it in the SRAMs with the limits' top-up, and the ECO revision 98.1 mW at its faster clock (run 19). These power and IR figures are estimates, because the SRAM power comes from typical-only models.
 
 SRAM views
 ----------
@@ -136,37 +136,33 @@ The ECO revision's views are written from its own final database at 0.943 ns. It
 ECO revision
 ------------
 
-The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on run 14's routed database, ``make eco`` with ``eco/timing_eco.tcl`` and ``eco/timing_eco_route.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. The record "First timing ECO for 1.06 GHz" describes run 15.
+The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on run 17's routed base database, ``make eco`` with ``eco/timing_eco.tcl``, ``eco/timing_eco_route.tcl`` and the swap stage of ``eco/timing_eco_swap.tcl`` and ``eco/timing_eco_swap_apply.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. The record "Second timing ECO for 1.06 GHz" describes the round.
 
 ================================  =======================================  =========================================
-Item                              Base (run 14)                            ECO (run 15)
+Item                              Base (run 17)                            ECO (run 19)
 ================================  =======================================  =========================================
 Clock period                      0.980 ns                                 0.943 ns
 RTL, constraints and port shares  as frozen                                the same
 Macros, pins, outline             as placed                                the same (frozen check passes)
-Clock tree and registers          as built                                 the same (frozen check passes)
-Cells                             102,730                                  102,811, of which 81 hold buffers added and 11 cells resized
-Setup at SS                       +6.8 ps                                  -5.1 ps on one endpoint
-Hold                              -4.6 ps at FF on one scan input          met at every corner
-SLVT share                        16.4%                                    16.4%
+Clock tree and registers          as built                                 the same cells (frozen check passes), clock nets routed again
+Cells                             103,058                                  103,212: 154 hold buffers added, 10 resized, 1 Vt-swapped, 7 with swapped input pins
+Setup at SS                       +15.8 ps                                 +5.5 ps
+Hold at FF                        +9.6 ps                                  +13.6 ps
+Sign-off                          SIGNOFF PASS                             SIGNOFF PASS
 ================================  =======================================  =========================================
 
-The ECO changed 92 cells, 0.09% of the base's cells, against the limit of 3%. Equivalence with the synthesized netlist passes. You can swap one revision for the other without touching the chip's floorplan, pins or clock spine, but the timing models and the parasitics differ.
+The ECO changed 172 cells, 0.17% of the base's cells, against the limit of 3%. Equivalence with the synthesized netlist and the rtl check pass. You can swap one revision for the other without touching the chip's floorplan, pins or clock spine, but the timing models and the parasitics differ.
 
 What is not signed off
 ----------------------
 
-Each open item stands in ``signoff/pending`` with its figure. At runs 16 and 15 they are:
+Both revisions give SIGNOFF PASS in run 19. The clock tree's two rows stay open in ``signoff/pending``, and they apply to both revisions, because the ECO keeps the base's tree:
 
 ===========================================  ================  ========================================================================
 Item                                         Revision          Figure
 ===========================================  ================  ========================================================================
-Clock insertion delay at SS                  both              369.9 ps against 350 ps (run 16), after four attempts
-Clock skew at SS                             both              88.5 ps against 80 ps (run 16)
-Hold at FF                                   base              -4.9 ps on one reorder SRAM data input (run 16)
-Setup at SS, 0.943 ns                        ECO               -5.1 ps on one endpoint in the tracker (run 15)
-Registers proved against the RTL             ECO               7,389 of 11,880 not proved in run 15; run 16's base passes
-Sign-off record of the ECO                   ECO               no row in ``runs/signoff.csv`` (run 15)
+Clock insertion delay at SS                  both              369.9 ps against 350 ps (run 17), 368.6 ps in the ECO, after four attempts
+Clock skew at SS                             both              88.5 ps against 80 ps (run 17), 87.6 ps in the ECO
 ===========================================  ================  ========================================================================
 
-The ECO's register proof failed on names the tool could not pair in run 14's netlist, which run 16's synthesis keeps. The DRC deck of the sign-off runs covered 122 of the die's 609 windows.
+The DRC deck of the sign-off runs covered 122 of the die's 609 windows.

@@ -270,12 +270,12 @@ Repair after routing
 
 After detailed routing the flow extracts the routing and repairs hold, slew and capacitance at both corners on the extracted parasitics, with 15 ps of hold margin and a 20% slew margin, because the global-route estimate lies up to 32 ps of hold slack from the extraction. Only the new and resized cells are legalized. In run 14 this stage also moved the registers that the tree builder hangs on upper-level tree nets, and the lighter upper nets then sped up their leaves by up to 25 ps after the hold repair had timed them, which left one hold miss of 4.6 ps (``runs/route_spread.rst``). The clock tree step moves those registers now, before the tree is timed. The router does not keep the wiring of a net that it routes from guides, so the block is routed again from the updated guides, in a session of its own.
 
-Routing the whole block again moves hold by up to about 35 ps on a few endpoints (``runs/route_spread.rst``), more than a margin could cover without hold buffers on thousands of paths. The last stage before fill therefore extracts the final routing and swaps the cells of every path with less than 5 ps of hold to a slower threshold voltage, one step at a time (SLVT to LVT to RVT), as long as the setup slack through the cell stays above 10 ps. The three flavours of an ASAP7 cell share the footprint and the pins and differ only in their implant layers, so a swap needs no routing and the extraction stays valid.
+Routing the whole block again moves hold by up to about 35 ps on a few endpoints (``runs/route_spread.rst``), more than a margin could cover without hold buffers on thousands of paths. The last stage before fill therefore extracts the final routing and swaps the cells of every path with less than 5 ps of hold to a slower threshold voltage, one step at a time (SLVT to LVT to RVT), as long as the setup slack through the cell stays above 10 ps. The three flavours of an ASAP7 cell share the footprint and the pins and differ only in their implant layers, so a swap needs no routing and the extraction stays valid. The swaps are chosen in the extracting session and written to a list, and a second session applies the list to the routed database, which was never extracted. Extraction rewrites the wire encoding of every net and drops the patch shapes that the detailed router adds, and a database written after it loses shapes in the GDS and breaks the corner-spacing and via enclosure rules (``runs/signoff_fifth.rst``).
 
 Timing ECO
 ----------
 
-The 1.06 GHz revision is a timing ECO on the routed base database (``make eco``). It reads the constraints at 943 ps and lists every register, clock gate and clock buffer, which must come out of the round unchanged. It repairs setup on the extracted routing by sizing and pin swaps with 15 ps of margin, then hold with 15 ps of margin by buffering, and the block is routed again as in the repair stage. The endpoints that the second routing moves under 5 ps of setup or hold are then closed by Vt swaps as in the base, with the registers left out and the SLVT share held under its cap. The sign-off configuration ``signoff/fhc_slice_eco.toml`` has a frozen table that keeps the ports, the logic, the clock tree, the pin shapes and order and the outline of the base database, and ``scripts/eco_touched.tcl`` holds the added, removed, resized, Vt-swapped and moved cells to 3% of the base's cells.
+The 1.06 GHz revision is a timing ECO on the routed base database (``make eco``). It reads the constraints at 943 ps and lists every register, clock gate and clock buffer, which must come out of the round unchanged. It repairs setup on the extracted routing by sizing and pin swaps with 15 ps of margin, then hold with 15 ps of margin by buffering, and the block is routed again as in the repair stage. The endpoints that the second routing moves under 5 ps of setup or hold are then closed by Vt swaps as in the base, with the registers left out and the SLVT share held under its cap. The sign-off configuration ``signoff/fhc_slice_eco.toml`` has a frozen table that keeps the ports, the logic, the clock tree, the pin shapes and order and the outline of the base database, and ``scripts/eco_touched.tcl`` holds the added, removed, resized, Vt-swapped, moved and pin-swapped cells to 3% of the base's cells.
 
 RTL freeze
 ----------

@@ -22,6 +22,9 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 14   5d0fe4f, flow b343553 (7)      GDS, sign-off       +6.8 (5)   0         -4.6 (5)   0         0    31,640 (6)  ``signoff_third.rst``, ``clock_tree_third.rst``
 15   ECO of run 14 at 0.943 ns (8)  GDS, sign-off       -5.1 (5)   -0.005    met (5)    n/a       0    not read    ``eco_first.rst``
 16   5d0fe4f, flow dcdf194 (9)      GDS, sign-off       +15.8 (5)  0         -4.9 (5)   0         0    31,660 (6)  ``signoff_fourth.rst``, ``clock_tree_fourth.rst``, ``route_spread.rst``
+17   5d0fe4f, flow 8382a82 (10)     GDS, sign-off       +15.8 (5)  0         +9.6 (5)   0         0    31,661 (6)  ``signoff_fifth.rst``
+18   ECO of run 17 (11)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       (11) 31,672 (6)  ``eco_second.rst``
+19   ECO of run 17 (12)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       0    31,672 (6)  ``eco_second.rst``, ``signoff_fifth.rst``
 ===  =============================  ==================  =========  ========  =========  ========  ===  ==========  =============================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
@@ -32,13 +35,19 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 
 (5) From the whole sign-off run on extracted parasitics, setup at SS and hold at FF. At global route, after repair, run 12 read +8.2 ps and run 13 +31.2 ps of setup, and both met hold within the flow's 15 ps margin. The DRC column adds the command's DRC and routing markers (run 12: 38 and 27).
 
-(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14.
+(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14, 13,953 um2 in run 17 and 13,964 um2 in the ECO of runs 18 and 19.
 
 (7) Run 14 repeats run 13 to detailed routing and then adds the repair stage on the routed database, which routes the block again. Its tree database also served the third clock tree trials (``clock_tree_third.rst``).
 
 (8) Run 15 is the timing ECO of the 1.06 GHz revision on run 14's routed database, ``make eco THREADS=12`` with the ECO scripts of commit 0d2efca.
 
 (9) Run 16 builds the base from synthesis with register names kept, the fourth clock tree (``clock_tree_fourth.rst``) and the registers moved off upper tree nets at the clock tree step. Its ECO at 0.943 ns had not finished when the record was written.
+
+(10) Run 17 routes the base from an empty build folder, ``make route THREADS=12`` at commit 8382a82, with the Vt swap stage on the final routing. Its first final database lost the router's patch shapes in the swap stage and failed DRC, routing and LVS (``signoff_fifth.rst``). The figures are those of the database rebuilt from the same routing with the split swap stage of commit e98bd05, which run 19 signed off.
+
+(11) Run 18 is the ECO at 0.943 ns on run 17's first final database. Timing, equivalence and the frozen check passed, and DRC, routing and LVS failed on the lost shapes that it took over from that base and added in its own swap stage (``eco_second.rst``).
+
+(12) Run 19 is ``make signoff THREADS=12 SIGNOFF_RECORD=--record`` at commit 051c075. It rebuilt the ECO on run 17's rebuilt base and signed off both revisions: SIGNOFF PASS for ``fhc_slice`` and ``fhc_slice_eco``.
 
 (4) Run 11 builds the tree on run 9's placement and stops before repair: 448.6 ps of insertion and 101.5 ps of skew at SS.
 
