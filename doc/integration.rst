@@ -12,7 +12,7 @@ Base       0.980 ns  run 17   ``build/flow/results/asap7/fhc_slice/base/6_final.
 ECO        0.943 ns  run 19   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     not signed off
 =========  ========  =======  ========================================================  ==============
 
-Both revisions give SIGNOFF PASS in run 19, but neither is signed off, because the clock tree misses its insertion delay and skew at SS. The open items are listed at the end of this page.
+Both revisions give SIGNOFF PASS in run 19 and in ``signoff run --release``, and release 1.0 is built from these databases. Neither is signed off, because the clock tree misses its insertion delay and skew at SS. The open items are listed at the end of this page.
 
 Pins
 ----

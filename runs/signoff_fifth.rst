@@ -109,3 +109,14 @@ Not checked
 - The route spread between the two routings was measured on run 16 only.
 - The sign-off DRC ran on 122 of the die's 609 windows, as the command chose them.
 - Every SRAM timing path, the SRAM power, the IR drop and the SRAM clock arrivals rest on typical-only views and are estimates.
+
+Release runs
+------------
+
+After run 19, ``signoff run --release`` ran on each revision's databases in the same checkout, with the records of run 19 in ``runs/signoff.csv`` (the base at 8 jobs, the ECO at 6, side by side). The release bars add the record comparison, which both pass::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fhc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fhc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The clock tree rows are the project's own and are not judged by the command, so the release goes on from these databases with the design not signed off, as the specification allows for a target that three well-founded attempts have missed.

@@ -4,11 +4,11 @@
 
 ![Floorplan of run 17's final base database: SRAMs by function, cells by unit, the clock trunk and the pins by edge](runs/layout_final.png)
 
-The design is not signed off. Both revisions give SIGNOFF PASS (run 19, `make signoff` at commit 051c075), but the project's clock tree script fails on both: the insertion delay and the skew at SS miss the specification's 350 ps and 80 ps after four attempts, and the specification lets the release go on from the best routed databases with that miss listed. The base database is run 17's, routed from an empty build folder with the flow of commit 8382a82 and finished with the split Vt swap stage of commit e98bd05. The 1.06 GHz ECO revision was built on it inside run 19. The RTL was frozen at commit 3d500d5 and changed once since, at commit 5d0fe4f (`doc/plan.rst`, RTL freeze). Each figure below comes from run 19's sign-off of those databases, or from the project's own script that the last column names, unless it names another run. The picture is drawn by `make layout-picture` from the base's final database.
+The design is not signed off. Both revisions give SIGNOFF PASS (run 19, `make signoff` at commit 051c075), and again with `signoff run --release` on the same databases, and release 1.0 is tagged `v1.0`. The project's clock tree script fails on both revisions, however: the insertion delay and the skew at SS miss the specification's 350 ps and 80 ps after four attempts, and the specification lets the release go on from the best routed databases with that miss listed. The base database is run 17's, routed from an empty build folder with the flow of commit 8382a82 and finished with the split Vt swap stage of commit e98bd05. The 1.06 GHz ECO revision was built on it inside run 19. The RTL was frozen at commit 3d500d5 and changed once since, at commit 5d0fe4f (`doc/plan.rst`, RTL freeze). Each figure below comes from run 19's sign-off of those databases, or from the project's own script that the last column names, unless it names another run. The picture is drawn by `make layout-picture` from the base's final database.
 
 | Target | Limit | Base, 0.980 ns | ECO, 0.943 ns | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | run 19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | SIGNOFF PASS, 29 checks; 30 with `--release` | run 19 |
 | Throughput | 86 cycles a vector at three lanes | 85.96 cycles a vector over 1,680 vectors with headers and swaps | the same RTL | bench run `workload`, run 19 |
 | Tracker update | 990 cycles | 910 cycles | the same RTL | run 19 |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | the same | run 19 |
