@@ -32,7 +32,7 @@ The design is not signed off. Both revisions give SIGNOFF PASS (run 19, `make si
 | Skew | 80 ps | 88.5 ps at SS, 54.3 ps at FF | 87.6 ps at SS, 54.9 ps at FF | `make clock-tree`, `eco-clock-tree` |
 | IR drop | 3% per rail | 1.69% on the worst rail (estimate) | 1.75% on the worst rail (estimate) | run 19 |
 | Power | | 94.9 mW at TT on the workload, 62.3 mW in the SRAMs with the limits' top-up (estimate) | 98.1 mW at TT, 64.2 mW in the SRAMs (estimate) | run 19 |
-| CI | 20 minutes | 15 min 21 s from a clean clone with an empty HOME at 6 threads, beside a flow run | | `.ci/run` at commit 9a5fadb |
+| CI | 20 minutes | 15 min 44 s from a clean clone with an empty HOME at 12 threads (15 min 21 s at 6 threads at commit 9a5fadb) | | `.ci/run` at commit 87b3d03 |
 | Build time | | 151 min from synthesis to the routed base at 12 threads (run 17); sign-off 27 min | 71 min for the ECO at 12 threads; sign-off 27 min | runs 17 and 19 |
 
 ## What is closed
@@ -45,7 +45,7 @@ The design is not signed off. Both revisions give SIGNOFF PASS (run 19, `make si
 - The gated SRAM clocks, in the specification with their rule, reviewed (design review C4 to C6) and asserted by the SRAM checker.
 - The project's own checks: the floorplan and scan check, the scan shift simulation, the four-state reset simulation on the RTL and on the synthesized netlist, the SLVT share, the SRAM gate check, the ECO's touched count, the route spread and the insertion delay and skew script. Each was seen to fail on a bad input or a failing design.
 - The hand-off views of both revisions (`make views`, built in run 19's checkout).
-- CI within its 20-minute aim (15 min 21 s from a clean clone).
+- CI within its 20-minute aim (15 min 44 s from a clean clone of commit 87b3d03).
 
 ## What is open
 
