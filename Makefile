@@ -416,23 +416,22 @@ slvt-share-bad: $(RESULTS)/6_final.gds
 
 # Insertion delay and skew over every sink at both corners
 # Both corners run, so that a miss at the slow one still reports the fast one.
-clock-tree: $(RESULTS)/6_final.gds
+define clock_tree_corners
 	status=0; \
 	for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=constraints/fhc_slice_func.sdc \
-	    CLOCK_SPEF=$(RESULTS)/6_final.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl || status=1; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(1)/6_final.odb CLOCK_SDC=constraints/fhc_slice_func.sdc \
+	    CLOCK_SPEF=$(1)/6_final.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
+endef
+
+clock-tree: $(RESULTS)/6_final.gds
+	$(call clock_tree_corners,$(RESULTS))
 
 # The ECO revision must read the base's tree unchanged
 .PHONY: eco-clock-tree
 eco-clock-tree: $(ECO_RESULTS)/6_final.gds
-	status=0; \
-	for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SDC=constraints/fhc_slice_func.sdc \
-	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl || status=1; \
-	done; \
-	exit $$status
+	$(call clock_tree_corners,$(ECO_RESULTS))
 
 # Worst stream port paths of each revision, with the budgets that the constraints leave outside
 .PHONY: port-paths port-paths-eco
