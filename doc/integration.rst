@@ -115,7 +115,7 @@ The Liberty is used at every corner with a 10% derate in place of the 5% on the 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The kit has one set of RC rules, so the one SPEF serves both corners.
+``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The views of release 1.0 were built from run 19's databases. The kit has one set of RC rules, so the one SPEF serves both corners.
 
 =====================================================  ========================================================================
 File                                                   Contents
