@@ -17,17 +17,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Test controls
-# The flow sets FHC_TEST_FREE and leaves them switching, because repair skips a net under case analysis,
+# Test mode
+# test_mode is held low by the tester and timed as an input, not set by case analysis. The kit's ICG
+# arcs from CLK to GCLK are conditioned on ENA and SE, and with either pin constant the timer passes no
+# rising edge through the always-open unit gates, which leaves their registers untimed.
+set_input_delay -clock clk 0 [get_ports test_mode]
+
+# Scan enable
+# The flow sets FHC_TEST_FREE and leaves scan_en switching, because repair skips a net under case analysis
 # and the scan enable net reaches every flop.
 if {[info exists ::env(FHC_TEST_FREE)]} {
-  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk 0 [get_ports scan_en]
 } else {
   # Hold scan enable low, because the scan multiplexers pass functional data only
   set_case_analysis 0 [get_ports scan_en]
-
-  # Hold test mode low, because only test opens the clock gates unconditionally
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads

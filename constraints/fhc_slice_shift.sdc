@@ -16,8 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold scan enable high, so that every flop shifts
 set_case_analysis 1 [get_ports scan_en]
 
-# Hold test mode high, which opens every clock gate
-set_case_analysis 1 [get_ports test_mode]
+# Test mode
+# test_mode is held high by the tester, which opens every clock gate, and is timed as an input, not set
+# by case analysis. With ENA or SE of the kit's ICG constant, the timer passes no clock through the gate.
+set_input_delay -clock scan_clk 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

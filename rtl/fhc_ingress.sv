@@ -182,15 +182,19 @@ module fhc_ingress
   // decide whether the beat register is taken
   logic can_take;
   logic is_status_request;
+  logic is_config;
 
   assign is_status_request = (header_type == PACKET_STATUS_REQUEST) & beat_last;
+  assign is_config = (header_type == PACKET_CONFIG) & beat_last;
 
+  // Take a configuration beat during a zero fill too, so that it acts from
+  // its transfer. Any other beat waits for the fill to end.
   always_comb begin
     case (state)
       DISCARD: can_take = 1'b1;
       HEADER:  can_take = ~is_status_request | status_request_ready;
       VECTOR:  can_take = ~tail_full & (~snapshot_write | ring_phase);
-      default: can_take = 1'b0;
+      default: can_take = is_config;
     endcase
   end
 
@@ -214,7 +218,7 @@ module fhc_ingress
   assign new_slot = ~slot_valid | (header_slot != slot_in_progress);
 
   // decode configuration beats apart from take, which has a wide fanout
-  assign config_valid = beat_valid & (state == HEADER) & (header_type == PACKET_CONFIG) & beat_last;
+  assign config_valid = beat_valid & ((state == HEADER) | (state == FILL)) & is_config;
   assign config_target = beat_data[7:4];
   assign config_address = beat_data[31:16];
   assign config_data = beat_data[255:128];
