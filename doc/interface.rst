@@ -28,7 +28,7 @@ Port                Dir    Width  Function
 ``scan_out``        out    16     Scan chain outputs, low until the chains are stitched
 ==================  =====  =====  ==========================================================
 
-A beat is transferred in a cycle where valid and ready are both high at the rising edge. ``s_axis_tready`` falls for a cycle after some beats (the last beat of a vector, a header, and each beat of a snapshot vector takes two cycles), which leaves the input at more than twice the rate that the lanes need. ``s_axis_tready`` never depends on ``s_axis_tvalid`` or on ``m_axis_tready`` in the same cycle, and ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Once ``m_axis_tvalid`` is high, the slice holds it and the beat until the beat is taken.
+A beat is transferred in a cycle where valid and ready are both high at the rising edge. ``s_axis_tready`` can fall for a cycle after some beats (the last beat of a vector, a header, and each beat of a snapshot vector takes two cycles), which leaves the input at more than twice the rate that the lanes need. ``s_axis_tready`` never depends on ``s_axis_tvalid`` or on ``m_axis_tready`` in the same cycle, and ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Once ``m_axis_tvalid`` is high, the slice holds it and the beat until the beat is taken.
 
 Number formats
 --------------
@@ -94,7 +94,7 @@ Bits       Field     Meaning
 [255:128]  data      Register value in [159:128], basis word in [191:128], correlation word in [255:128]
 =========  ========  =========================================================
 
-Register values are taken as unsigned 32-bit numbers. Register writes take effect in the cycle after the beat is accepted. Vectors already in the slice may be projected with the old or the new value of ``PROJ_SHIFT``, so change it only while no symbol packet is in the slice.
+Register values are taken as unsigned 32-bit numbers. Register writes take effect in the cycle after the beat is transferred. Vectors already in the slice may be projected with the old or the new value of ``PROJ_SHIFT``, so change it only while no symbol packet is in the slice.
 
 A basis word address is ``bin`` x 128 + ``word``, with bin 0 to 11 and word 0 to 127. Word ``word`` holds the coefficients of antenna ``word`` / 4 for beams 2 (``word`` mod 4) in bits [31:0] and 2 (``word`` mod 4) + 1 in bits [63:32]. A correlation word address is ``bin`` x 18 + ``word``, with word 0 to 17. The upper triangle of P is numbered row by row, so entry (i, j) with i <= j has index k = 8i - i(i - 1)/2 + (j - i). Entry k is in word k / 2, in bits [63:0] if k is even and in bits [127:64] if odd. Addresses beyond these ranges are malformed.
 
@@ -103,7 +103,7 @@ Basis and correlation writes are called loads. A load is held in a one-entry loa
 Status request
 ~~~~~~~~~~~~~~
 
-A status request makes the slice send one status packet. The packet holds every count up to the cycle before the request is taken. A request waits in the ingress, and holds the input, until the previous status packet has been handed to the egress, so no request is lost. Status packets and RB packets are never interleaved, but their order on the output is free: a status packet can overtake RB packets of symbols accepted earlier.
+A status request makes the slice send one status packet. The packet holds every count up to the second cycle before the request is taken. An event of the cycle before can be left to the next packet. A request waits in the ingress, and holds the input, until the previous status packet has been handed to the egress, so no request is lost. Status packets and RB packets are never interleaved, but their order on the output is free: a status packet can overtake RB packets of symbols accepted earlier.
 
 Output stream
 -------------
@@ -148,11 +148,11 @@ Beat  Bits       Field
 0     [3:0]      type, 2
 0     [15:8]     slot in progress (0 before the first symbol header)
 0     [16]       ``load_busy``: the load register is occupied
-0     [17]       ``tracker_busy``: an update is in flight or a snapshot waits
+0     [17]       ``tracker_busy``: an update is in flight, or a snapshot whose vector the lanes have started waits
 0     [18]       ``slot_valid``: a slot is in progress
 0     others     zero
 1     [31:0]     ``vectors``: vectors projected
-1     [63:32]    ``rb_packets``: RB packets written to the egress buffer
+1     [63:32]    ``rb_packets``: RB packets written to the egress buffer, each counted when its last beat is in the buffer (its first beats can leave before that)
 2     [31:0]     ``updates``: tracker updates completed, skipped ones included
 2     [47:32]    ``update_cycles``: longest update, in cycles, from its first basis read to its last write-back
 2     [63:48]    ``last_update_cycles``: the latest completed update, in cycles
@@ -168,13 +168,15 @@ Beat  Bits       Field
 5     [63:16]    zero
 ====  =========  ===================================================================
 
+An update skipped because y^H h is negative leaves ``update_cycles`` and ``last_update_cycles`` unchanged.
+
 Registers
 ---------
 
 ==========  ============  =======  ======================================================
 Address     Name          Reset    Function
 ==========  ============  =======  ======================================================
-0           CONTROL       0x1      Bit 0 enables the tracker. With it clear, snapshots are still captured and wait.
+0           CONTROL       0x1      Bit 0 enables the tracker. With it clear, snapshots are still captured and wait. Clearing it lets an update in flight finish.
 1           BETA          64225    Forgetting factor beta, Q16. Written values are clamped to 32768 to 65536.
 2           BETA_INV      66873    1 / beta, Q16. Written values are clamped to 65536 to 131071.
 3           PROJ_SHIFT    3        Right shift of the beam samples. Written values are clamped to 7.
@@ -187,7 +189,7 @@ Slots and the basis swap
 
 Each bin of four RBs (bin = RB / 4) has two copies of its basis. The lanes project with the active copy, and the tracker writes every new basis into the other, the shadow copy. A bin whose shadow copy holds a newer basis is fresh. The copies trade roles only at a slot boundary.
 
-A pulse on ``slot_start`` arms the swap. The strobe is judged when the ingress takes the header from its input register, so a strobe at least two cycles before the header's transfer always arms that header. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``. A basis load that is writing its two copies counts as an update in flight on its bin, and so does a bin whose last write-back is still queued at the SRAMs.
+A pulse on ``slot_start`` arms the swap. The strobe is judged when the ingress takes the header from its input register, so a strobe at least two cycles before the header's transfer always arms that header. A strobe from one cycle before the transfer up to the first cycle in which ``s_axis_tready`` is high again can arm that header or the next, and a later strobe arms the next. The first symbol header after it whose slot number differs from the slot in progress starts the new slot. The swap is taken in the cycle in which the lanes start the first vector of that packet, so every vector of the old slot is projected with the old basis. At the swap, every fresh bin with no update in flight makes its shadow copy active and stops being fresh. A fresh bin with an update in flight keeps its basis until the next slot boundary, and is counted in ``swaps_skipped``. A basis load that is writing its two copies counts as an update in flight on its bin.
 
 =======================================================  ===================================================
 Case                                                     Outcome
@@ -205,9 +207,9 @@ Tracker
 
 Each vector of subcarrier 0 in a DMRS symbol is a snapshot of its RB. The ingress copies it into a ring of 96 slots. The tracker may start on a snapshot only after the lanes have started its vector, and after any swap taken in that cycle. It takes snapshots in the order they arrived and runs one update each, on the bin of the snapshot's RB. A snapshot that finds the ring full (96 snapshots taken and not yet released by the tracker) is dropped and counted in ``ring_drops``. A slot can take a new snapshot from the second cycle after the tracker releases it. With three lanes the tracker finishes an update in less time than an RB takes, so the ring fills only while the tracker is disabled. Every update ends within 990 cycles of its first basis read, which the bench measures as ``update_cycles``.
 
-The tracker starts an update within 100 cycles of its snapshot becoming visible when it is idle, leaves at most 16 cycles between two updates, and writes a load within 64 cycles when it is idle.
+The tracker starts an update within 100 cycles of its snapshot becoming visible when it is idle, leaves at most 16 cycles between two updates, and writes a load within 64 cycles when it is idle, counted from the cycle in which the load's beat is transferred. When it is idle, the tracker ends an update within 1,000 cycles of the lanes starting its snapshot's vector. The lanes start a vector within 4 cycles of its last beat when they are idle, and a snapshot becomes visible within 4 cycles of the lanes starting its vector. A tracker switched on again by CONTROL starts as an idle one does, counted from the write.
 
-An update reads the bin's basis from the shadow copy if the bin is fresh and from the active copy if not, and always writes the shadow copy. When its last word is written the bin becomes fresh. The arithmetic of an update is given in the plan.
+An update reads the bin's basis from the shadow copy if the bin is fresh and from the active copy if not, and always writes the shadow copy. A bin becomes fresh when its last write-back is issued, and counts as in flight until that write reaches the SRAM. The arithmetic of an update is given in the plan.
 
 Ordering
 --------
@@ -223,6 +225,7 @@ Load and update on one bin                               The load waits for the 
 Two loads                                                The second is dropped while the first is held (``load_drops``).
 Snapshot and swap in one cycle                           The swap is taken first, the snapshot becomes visible after it.
 Status packet and RB packets                             Whole packets, in a free order.
+RB packets among themselves                              RB packets leave in the order of their RBs on the input.
 Backpressure on the output                               The egress buffer, the reorder ring, the lanes and the input fill in turn, and ``s_axis_tready`` falls. No data is lost.
 Ring full                                                The new snapshot is dropped and counted, the vector is still projected.
 =======================================================  =================================================================
@@ -232,7 +235,7 @@ Reset
 
 ``rst_n`` is asynchronous at the port and passes a three-stage synchronizer. Hold it low for at least 8 cycles of ``clk``. That covers the synchronizer, one open phase of every clock gate latch and one edge of every register, with margin for the arrival phase.
 
-Counting from the first rising edge of ``clk`` that samples ``rst_n`` low, ``s_axis_tready`` and ``m_axis_tvalid`` are low after the third edge, and the rest of the slice is reset from the fourth edge on, so no transfer completes in the first cycle of reset. After ``rst_n`` rises, the slice starts writing the default basis and correlation into the basis and correlation SRAMs, which takes 256 cycles, and then raises ``s_axis_tready``. In the default basis, W[a][b] is 0x7FFF (just below 1) for a = 4b and 0 otherwise, and the default P is the identity.
+Counting from the first rising edge of ``clk`` that samples ``rst_n`` low, ``s_axis_tready`` and ``m_axis_tvalid`` are low after the third edge, and the rest of the slice is reset from the fourth edge on, so no transfer completes in the first cycle of reset. After ``rst_n`` rises, the slice starts writing the default basis and correlation into the basis and correlation SRAMs, and raises ``s_axis_tready`` within 260 cycles of the first rising edge that samples ``rst_n`` high. In the default basis, W[a][b] is 0x7FFF (just below 1) for a = 4b and 0 otherwise, and the default P is the identity.
 
 After reset the ingress discards input through the first beat with ``tlast``, without counting it as malformed, because an upstream block that was not reset may be in the middle of a packet. A source that restarts together with the slice must send a null packet first. The output starts at a packet boundary. All counters, registers, slot state and pointers return to their reset values, and both copies of every bin hold the default basis, so nothing learned before the reset survives it.
 

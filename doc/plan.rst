@@ -172,7 +172,7 @@ The project's own simulation models of the three macros (``sim/``) write plainly
 Basis copies
 ~~~~~~~~~~~~
 
-Each bin has an active-copy bit and a fresh bit in the basis bank. The tracker always writes the shadow copy and sets the fresh bit when it writes the last word of an update. It reads the shadow copy in place when the bin is fresh, because step 7 writes a word only after steps 1 and 4 have read it for the last time, and the active copy otherwise. The lanes always have priority, on every SRAM whatever its role, because a shadow copy of one bin shares its SRAMs with the active copy of another bin that the lanes may be reading. A load writes both copies of its word, one after the other.
+Each bin has an active-copy bit and a fresh bit in the basis bank. The tracker always writes the shadow copy and sets the fresh bit when it issues the last write-back of an update. The bin counts as in flight until that write reaches the SRAM. It reads the shadow copy in place when the bin is fresh, because step 7 writes a word only after steps 1 and 4 have read it for the last time, and the active copy otherwise. The lanes always have priority, on every SRAM whatever its role, because a shadow copy of one bin shares its SRAMs with the active copy of another bin that the lanes may be reading. A load writes both copies of its word, one after the other.
 
 Clocking, reset and test
 ------------------------
