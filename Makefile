@@ -494,6 +494,46 @@ views-base: $(RESULTS)/6_final.gds
 views-eco: $(ECO_RESULTS)/6_final.gds
 	$(call revision_views,eco,$(ECO_RESULTS),943)
 
+# Registers timed with the kit's Liberty, on the delivered netlist, parasitics and constraints of both modes
+GATE_TIMING = FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/gate_timing.tcl
+GATE_CASES = tests/cases/gate_timing
+.PHONY: gate-timing gate-timing-eco gate-timing-cases
+
+define gate_timing_modes
+	status=0; \
+	for mode in func shift; do \
+	  GATE_NETLIST=$(1)/fhc_slice.v GATE_TOP=fhc_slice GATE_SPEF=$(1)/fhc_slice.spef GATE_SDC=$(1)/fhc_slice_$$mode.sdc \
+	    $(GATE_TIMING) > $(1)/gate_timing_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(Reading|Registers|Unconstrained|PASS|FAIL|  )" $(1)/gate_timing_$$mode.log || status=1; \
+	done; \
+	exit $$status
+endef
+
+gate-timing: views-base
+	$(call gate_timing_modes,$(VIEWS)/base)
+
+gate-timing-eco: views-eco
+	$(call gate_timing_modes,$(VIEWS)/eco)
+
+# The always-open gate under case analysis of test_mode, low and high, must fail the same count,
+# and pass with test_mode timed
+gate-timing-cases:
+	@mkdir -p build/gate_timing
+	@status=0; \
+	for case in case_zero case_one timed; do \
+	  outcome=0; \
+	  GATE_NETLIST=$(GATE_CASES)/icg_case.v GATE_TOP=icg_case GATE_SDC=$(GATE_CASES)/$$case.sdc \
+	    GATE_PAIR="u_first/CLK u_second/D" $(GATE_TIMING) > build/gate_timing/$$case.log 2>&1 || outcome=$$?; \
+	  echo "$$case:"; \
+	  grep -E "^(Unconstrained|setup|hold|FAIL|PASS)" build/gate_timing/$$case.log | sed 's/^/  /'; \
+	  if [ $$case = timed ]; then expected=0; else expected=1; fi; \
+	  if [ $$outcome = $$expected ]; then echo "  as expected (exit $$outcome)"; \
+	  else echo "  not as expected (exit $$outcome, expected $$expected)"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS: the count caught both cases under case analysis"; \
+	else echo "FAIL: the count did not tell the three cases apart"; fi; \
+	exit $$status
+
 # Full sign-off from a clean checkout
 # The command's own checks run first. The project's scripts then run even if the command failed,
 # and the summary lists every outcome.
@@ -503,7 +543,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_ECO_OUT = build/signoff/eco
 SIGNOFF_CHECKS = reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
   scan-shift scan-shift-broken slvt-share slvt-share-bad clock-tree check-floorplan eco-touched eco-touched-bad eco-slvt-share \
-  eco-clock-tree port-paths port-paths-eco \
+  eco-clock-tree port-paths port-paths-eco gate-timing-cases gate-timing gate-timing-eco \
   sram-gate-bad
 
 .PHONY: signoff

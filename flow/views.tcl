@@ -51,12 +51,7 @@ if {$dropped == 0} {
   puts "FAIL: no set_driving_cell found in $::env(VIEW_SDC)"
   exit 1
 }
-# Leave test mode free and hold only scan enable low
-# Under case analysis on test_mode the always-open unit gates have a constant enable, and the timer then
-# passes no clock through them, which left the ingress and egress paths out of the timing view.
-set ::env(FHC_TEST_FREE) 1
 read_sdc $out/views_$corner.sdc
-set_case_analysis 0 [get_ports scan_en]
 
 # Write the timing view of this corner
 write_timing_model -library_name fhc_slice_$corner $out/fhc_slice_$corner.lib

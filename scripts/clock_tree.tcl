@@ -28,10 +28,6 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 read_db $::env(CLOCK_DB)
 set clock_tree_built 1
 
-# Leave the test controls switching, as the flow does
-# Under case analysis the always-open unit gates have a constant enable, and OpenSTA then passes no
-# rising edge through them, which would leave their registers and SRAMs out of the figures.
-set ::env(FHC_TEST_FREE) 1
 read_sdc $::env(CLOCK_SDC)
 
 # Take off the OCV derates
