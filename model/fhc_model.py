@@ -345,6 +345,8 @@ def parse_input(text):
             events.append(("reset", int(fields[1])))
         elif fields[0] == "Q":
             events.append(("wait", int(fields[1])))
+        elif fields[0] == "D":
+            continue
         else:
             raise ValueError(f"unknown command: {line}")
     return events

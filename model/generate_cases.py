@@ -48,6 +48,8 @@ class Slice(model.Slice):
     # counts as in flight: it keeps its basis and the skip is counted.
     def run(self, events):
         self.write_back = None
+        self.ahead = False
+        self.early = False
         for event in events:
             kind = event[0]
             if kind == "beat":
@@ -63,8 +65,34 @@ class Slice(model.Slice):
                 self.in_flight = event[1]
             elif kind == "write_back":
                 self.write_back = event[1]
+            elif kind == "ahead":
+                self.ahead = True
+            elif kind == "early_status":
+                self.early = True
         self.finish_updates()
         return self.rb_beats, self.status_packets
+
+    # A register write that is transferred before the lanes start a waiting
+    # snapshot's vector acts before that update starts, so the update takes
+    # the new value.
+    def write_register(self, address, value):
+        if not self.ahead:
+            super().write_register(address, value)
+            return
+        self.ahead = False
+        waiting = self.pending
+        self.pending = []
+        super().write_register(address, value)
+        self.pending = waiting
+
+    # A status request taken while the lanes still run leaves vectors and
+    # rb_packets open.
+    def send_status(self):
+        super().send_status()
+        if self.early:
+            self.early = False
+            packet = self.status_packets[-1]
+            packet[1] = (packet[1][0], 0)
 
     def swap(self):
         held = self.write_back
@@ -107,6 +135,7 @@ class Case:
         self.waiting_bin = None
         self.measured = False
         self.cycles = 0
+        self.idle_vectors = 0
 
     # Commands
 
@@ -129,6 +158,7 @@ class Case:
     def wait(self, cycles):
         self.events.append(("wait", cycles))
         self.cycles += self.period + 64 + cycles
+        self.idle_vectors = self.vectors
 
     def reset(self, cycles):
         self.events.append(("reset", cycles))
@@ -139,6 +169,7 @@ class Case:
         self.slot = 0
         self.in_flight = None
         self.cycles += cycles + 3 + FILL_CYCLES + 8
+        self.idle_vectors = self.vectors
 
     def scan(self, cycles):
         self.events.append(("scan", cycles))
@@ -243,6 +274,40 @@ class Case:
         self.beat(1, model.config_beat(model.TARGET_CORRELATION, address, model.correlation_word(entries)))
         self.cycles += 1
 
+    # Beats in a zero fill
+
+    # The ingress has two vector buffers, so it writes the last zero vector of
+    # a fill only once the lanes have started the vector two before it.
+    # Counted from the first symbol header since the lanes were idle, the
+    # lanes start vector v no earlier than 1 + v periods after it.
+    def fill_deadline(self):
+        return (self.vectors - self.idle_vectors - 3) * self.period
+
+    def deadline(self, cycles):
+        if cycles <= 0:
+            raise RuntimeError(f"{self.name}: no beat can be sure to land in the fill")
+        self.events.append(("deadline", cycles))
+
+    def fill_load(self, bin_number, word, coefficients, timed=True):
+        if timed:
+            self.deadline(self.fill_deadline())
+        self.basis_load(bin_number, word, coefficients)
+
+    # The tracker starts no update before the lanes start its snapshot's vector.
+    def fill_register(self, address, value):
+        starts = [(anchor[1] - self.idle_vectors) * self.period for anchor in self.pending if anchor[0] == "vector"]
+        self.deadline(min([self.fill_deadline()] + starts))
+        self.events.append(("ahead",))
+        if address == model.REGISTER_CONTROL:
+            self.enabled = bool(value & 1)
+        self.beat(1, model.config_beat(model.TARGET_REGISTER, address, value))
+        self.cycles += 1
+
+    def fill_status(self):
+        self.events.append(("early_status",))
+        self.beat(1, model.PACKET_STATUS_REQUEST)
+        self.cycles += 1
+
     def samples(self, amplitude):
         if amplitude == 0:
             return np.zeros(model.ANTENNAS, dtype=np.int64), np.zeros(model.ANTENNAS, dtype=np.int64)
@@ -258,7 +323,8 @@ class Case:
     def amplitude(self):
         return 1 << int(self.rng.integers(3, 16))
 
-    def symbol(self, slot, symbol, first_rb, rb_count, dmrs=0, amplitude=None, stop=None, cut=None, tlast=True, reserved=0):
+    def symbol(self, slot, symbol, first_rb, rb_count, dmrs=0, amplitude=None, stop=None, cut=None, tlast=True, reserved=0,
+               silent=()):
         header = model.symbol_header(symbol, dmrs, slot, first_rb, rb_count, reserved)
         if self.slot_valid and slot != self.slot and self.armed:
             self.check_swap()
@@ -272,6 +338,8 @@ class Case:
             level = self.amplitude() if amplitude is None else amplitude
             for subcarrier in range(model.SUBCARRIERS):
                 x_re, x_im = self.samples(level)
+                x_re[list(silent)] = 0
+                x_im[list(silent)] = 0
                 if dmrs and subcarrier == 0:
                     snapshots.append((len(beats) + model.BEATS_PER_VECTOR, rb // model.RBS_PER_BIN))
                 beats.extend(model.vector_beats(x_re, x_im))
@@ -317,6 +385,15 @@ class Case:
         for k, event in enumerate(self.events):
             if event[0] == "write_back":
                 lines.append(f"# write-back queued at the swap: bin {event[1]}")
+                continue
+            if event[0] == "deadline":
+                lines.append(f"D {event[1]}")
+                continue
+            if event[0] == "ahead":
+                lines.append("# the next register write acts before the waiting update starts")
+                continue
+            if event[0] == "early_status":
+                lines.append("# the next status request meets running lanes: vectors and rb_packets unchecked")
                 continue
             if event[0] != "scan":
                 lines.extend(model.format_input([event]))
@@ -465,7 +542,7 @@ def swap_skip():
 
 
 def config():
-    case = Case("config", 5, "Register writes, loads and loads that meet updates")
+    case = Case("config", 5, "Register writes, loads and loads that meet updates, also during a zero fill")
     rng = case.rng
     case.null()
 
@@ -552,6 +629,8 @@ def config():
     case.strobe()
     case.symbol(1, 0, 0, 35)
     case.status()
+
+    config_fill(case)
     return case
 
 
@@ -714,6 +793,71 @@ def idle_bin():
     case.symbol(54, 0, 12, 4)
     case.status()
     return case
+
+
+# Loads and register writes transferred during the zero fill of a truncated RB
+def config_fill(case):
+    rng = case.rng
+
+    # take two loads in one fill, cut on the header and on data beats 1, 5, 19 and 40
+    for stop in (0, 1, 5, 19, 40):
+        case.reset(12)
+        case.null()
+        place = "the header" if stop == 0 else f"data beat {stop}"
+        case.note(f"tlast on {place} of RB 8, basis loads into bins 2 and 3 during the fill")
+
+        # Hold antenna 1 at zero, because load A writes its coefficients in bin 2 while the lanes may read them.
+        case.symbol(1, 0, 8, 1, stop=stop, silent=(1,))
+        case.fill_load(2, 7, random_coefficients(rng, 2, 32768))
+
+        # offer load B 76 cycles after A, once A is written
+        case.idle(75)
+
+        # A cut at beat 40 leaves two zero vectors, which the bound cannot show to outlast the 76 cycles to load B.
+        case.fill_load(3, 9, random_coefficients(rng, 2, 32768), timed=stop != 40)
+        case.idle(99)
+        case.fill_status()
+        case.note("project bins 2 and 3 with the loaded words")
+        case.symbol(1, 1, 8, 8)
+        case.status()
+        case.settle()
+
+    # write BETA and BETA_INV during a fill that waits for the lanes
+    rb = 4
+    case.reset(12)
+    case.null()
+    case.note("two RBs keep the lanes busy")
+    case.symbol(1, 0, 0, 2)
+    case.note(f"tlast on the last beat of the snapshot of RB {rb}, eleven zero vectors")
+    case.symbol(1, 1, rb, 1, dmrs=1, amplitude=8192, stop=model.BEATS_PER_VECTOR)
+    case.note("BETA 0.5 and BETA_INV 2 for the update of that snapshot")
+    case.fill_register(model.REGISTER_BETA, 32768)
+    case.fill_register(model.REGISTER_BETA_INV, 131071)
+    case.settle()
+    case.register(model.REGISTER_BETA, model.BETA_RESET)
+    case.register(model.REGISTER_BETA_INV, model.BETA_INV_RESET)
+    case.note("a second update of bin 1 reads the P that BETA_INV scaled")
+    case.symbol(1, 2, rb, 1, dmrs=1, amplitude=8192)
+    case.status()
+    case.strobe()
+    case.symbol(2, 0, rb, 4)
+    case.status()
+    case.settle()
+
+    # clear CONTROL during the same fill
+    case.reset(12)
+    case.null()
+    case.symbol(1, 0, 0, 2)
+    case.symbol(1, 1, rb, 1, dmrs=1, amplitude=8192, stop=model.BEATS_PER_VECTOR)
+    case.note("CONTROL 0 holds the snapshot back")
+    case.fill_register(model.REGISTER_CONTROL, 0)
+    case.idle(2000)
+    case.status()
+    case.register(model.REGISTER_CONTROL, 1)
+    case.status()
+    case.strobe()
+    case.symbol(2, 0, rb, 4)
+    case.status()
 
 
 def reset():

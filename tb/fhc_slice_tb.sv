@@ -110,6 +110,9 @@ module fhc_slice_tb;
   longint first_vector_cycle = -1;
   longint last_vector_cycle = -1;
   int vectors = 0;
+  bit lanes_idle = 1'b1;
+  longint busy_header_cycle = -1;
+  longint beat_deadline = -1;
 
   // Output side state
   int output_segment = 0;
@@ -198,7 +201,7 @@ module fhc_slice_tb;
         command_count.push_back(0);
         command_last.push_back(last[0]);
         command_data.push_back(data);
-      end else if (word == "I" || word == "X" || word == "Q" || word == "C") begin
+      end else if (word == "I" || word == "X" || word == "Q" || word == "C" || word == "D") begin
         items = $sscanf(line, "%s %d", word, count);
         if (items != 2 || count < 0) begin
           fail($sformatf("%s: bad command line: %s", path, line));
@@ -378,6 +381,10 @@ module fhc_slice_tb;
         symbol_rb_count = int'(data[37:32]);
         symbol_beats = 0;
         symbol_open = symbol_rb_count >= 1 && symbol_first_rb + symbol_rb_count <= MAX_RBS;
+        if (symbol_open && lanes_idle) begin
+          lanes_idle = 1'b0;
+          busy_header_cycle = cycle;
+        end
         if (symbol_open && last) begin
           close_early_symbol();
         end
@@ -406,6 +413,24 @@ module fhc_slice_tb;
     end
   endtask
 
+  // Check that a beat was transferred while its fill still ran
+  // The case counts the deadline from the first symbol header since the lanes were last idle. It follows from the
+  // lane time and the two vector buffers, which hold the last zero vector of the fill back at least that long.
+  task automatic check_deadline();
+    longint elapsed;
+    elapsed = cycle - busy_header_cycle;
+    if (lanes_idle) begin
+      fail($sformatf("input beat %0d has a deadline but no symbol header keeps the lanes busy", beats_accepted));
+    end else if (elapsed > beat_deadline) begin
+      fail($sformatf("input beat %0d transferred %0d cycles after the symbol header at cycle %0d, beyond the %0d cycles in which its fill surely runs",
+                     beats_accepted, elapsed, busy_header_cycle, beat_deadline));
+    end else if (!done) begin
+      $display("input beat %0d transferred %0d cycles after the symbol header at cycle %0d, within %0d",
+               beats_accepted, elapsed, busy_header_cycle, beat_deadline);
+    end
+    beat_deadline = -1;
+  endtask
+
   // Drive one input beat until it is taken
   task automatic drive_beat(input bit last, input logic [255:0] data);
     s_axis_tdata = data;
@@ -420,6 +445,9 @@ module fhc_slice_tb;
       @(negedge clk);
     end
     waiting = 1'b0;
+    if (beat_deadline >= 0) begin
+      check_deadline();
+    end
     beats_accepted++;
     last_progress = cycle;
     note_input_beat(last, data);
@@ -446,6 +474,7 @@ module fhc_slice_tb;
       @(negedge clk);
     end
     waiting = 1'b0;
+    lanes_idle = 1'b1;
     if (!done) begin
       $display("drain at cycle %0d: %0d RB packets and %0d status packets delivered", cycle, rb_packets_received, status_received);
     end
@@ -493,6 +522,7 @@ module fhc_slice_tb;
     discard_to_last = 1'b1;
     inside_packet = 1'b0;
     symbol_open = 1'b0;
+    lanes_idle = 1'b1;
 
     // Wait for the input to open, unless a beat follows, which is then offered at once and taken in the first ready cycle
     if (!next_is_beat) begin
@@ -538,6 +568,7 @@ module fhc_slice_tb;
         "X": limit += command_count[index] + 2 * FILL_LIMIT;
         "Q": limit += command_count[index] + 20000;
         "C": limit += command_count[index] + 4;
+        "D": limit += 0;
         default: limit += command_count[index];
       endcase
     end
@@ -639,6 +670,7 @@ module fhc_slice_tb;
         "X": apply_reset(command_count[index], index + 1 < command_kind.size() && command_kind[index + 1] == "B");
         "Q": drain(command_count[index]);
         "C": scan_shift(command_count[index]);
+        "D": beat_deadline = command_count[index];
         default: fail("unknown command");
       endcase
     end
