@@ -17,12 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Test mode
-# test_mode is held low by the tester and timed as an input, not set by case analysis. The kit's ICG
-# arcs from CLK to GCLK are conditioned on ENA and SE, and with either pin constant the timer passes no
-# rising edge through the always-open unit gates, which leaves their registers untimed.
-set_input_delay -clock clk 0 [get_ports test_mode]
-
 # Scan enable
 # The flow sets FHC_TEST_FREE and leaves scan_en switching, because repair skips a net under case analysis
 # and the scan enable net reaches every flop.
@@ -65,6 +59,13 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+
+# South edge: test mode
+# test_mode is held low by the tester and timed as an input, not set by case analysis. The kit's ICG
+# arcs from CLK to GCLK are conditioned on ENA and SE, and with either pin constant the timer passes no
+# rising edge through the always-open unit gates, which leaves their registers untimed.
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports test_mode]
+set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # South edge: scan data
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_in[*]}]

@@ -16,11 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold scan enable high, so that every flop shifts
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode
-# test_mode is held high by the tester, which opens every clock gate, and is timed as an input, not set
-# by case analysis. With ENA or SE of the kit's ICG constant, the timer passes no clock through the gate.
-set_input_delay -clock scan_clk 0 [get_ports test_mode]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
@@ -39,6 +34,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 
 # Port budgets from the mean clock arrival
 set tester [at_mean_arrival scan_clk]
+
+# South edge: test mode
+# test_mode is held high by the tester, which opens every clock gate, and is timed as an input, not set
+# by case analysis. With ENA or SE of the kit's ICG constant, the timer passes no clock through the gate.
+set_input_delay {*}$tester -max [expr {0.50 * $period}] [get_ports test_mode]
+set_input_delay {*}$tester -min 0 [get_ports test_mode]
 
 # South edge: scan data
 set_input_delay {*}$tester -max [expr {0.50 * $period}] [get_ports {scan_in[*]}]
