@@ -541,30 +541,54 @@ SIGNOFF_OUT = build/signoff/full
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_ECO_OUT = build/signoff/eco
-SIGNOFF_CHECKS = reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
-  scan-shift scan-shift-broken slvt-share slvt-share-bad clock-tree check-floorplan eco-touched eco-touched-bad eco-slvt-share \
-  eco-clock-tree port-paths port-paths-eco gate-timing-cases gate-timing gate-timing-eco \
+SIGNOFF_BASE_CHECKS = reset-four-state reset-four-state-bad reset-four-state-netlist reset-four-state-netlist-bad \
+  scan-shift scan-shift-broken slvt-share slvt-share-bad clock-tree check-floorplan port-paths gate-timing-cases gate-timing \
   sram-gate-bad
+SIGNOFF_ECO_CHECKS = eco-touched eco-touched-bad eco-slvt-share eco-clock-tree port-paths-eco gate-timing-eco
 
-.PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	@mkdir -p build/signoff
-	@start=$$(date +%s); status=0; \
-	signoff run signoff/fhc_slice.toml $(SIGNOFF_RECORD) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || status=1; \
-	tail -n 3 build/signoff/full.log; \
-	signoff run signoff/fhc_slice_eco.toml $(SIGNOFF_RECORD) -j $(THREADS) --out $(SIGNOFF_ECO_OUT) > build/signoff/eco.log 2>&1 || status=1; \
-	tail -n 3 build/signoff/eco.log; \
-	echo "signoff run, base: $$(grep -E '^SIGNOFF' build/signoff/full.log | tail -n 1)" > build/signoff/summary.txt; \
-	echo "signoff run, ECO: $$(grep -E '^SIGNOFF' build/signoff/eco.log | tail -n 1)" >> build/signoff/summary.txt; \
-	for check in $(SIGNOFF_CHECKS); do \
+# The base's sign-off run and scripts take a third of the cores, beside the ECO's build.
+SIGNOFF_SIDE_THREADS ?= $(shell echo $$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )))
+SIGNOFF_ECO_THREADS ?= $(shell echo $$(( $(THREADS) - $(SIGNOFF_SIDE_THREADS) > 0 ? $(THREADS) - $(SIGNOFF_SIDE_THREADS) : 1 )))
+
+# Run each script with its log, and list its outcome
+define signoff_checks
+	status=0; \
+	rm -f $(2); \
+	for check in $(1); do \
 	  echo "Running $$check"; \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
-	    echo "PASS $$check" >> build/signoff/summary.txt; \
+	  if $(MAKE) --no-print-directory THREADS=$(3) $$check > build/signoff/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(2); \
 	  else \
-	    echo "FAIL $$check (build/signoff/$$check.log)" >> build/signoff/summary.txt; status=1; \
+	    echo "FAIL $$check (build/signoff/$$check.log)" >> $(2); status=1; \
 	  fi; \
 	done; \
-	echo "time: $$(( $$(date +%s) - start )) s after GDS" >> build/signoff/summary.txt; \
+	exit $$status
+endef
+
+.PHONY: signoff signoff-base signoff-eco-build
+
+signoff-base: $(RESULTS)/6_final.gds
+	@mkdir -p build/signoff
+	signoff run signoff/fhc_slice.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_OUT) > build/signoff/full.log 2>&1 || true
+	tail -n 3 build/signoff/full.log
+	@$(call signoff_checks,$(SIGNOFF_BASE_CHECKS),build/signoff/base_checks.txt,$(SIGNOFF_SIDE_THREADS))
+
+signoff-eco-build: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco
+
+signoff: $(RESULTS)/6_final.gds
+	@mkdir -p build/signoff
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory --jobs=2 signoff-base signoff-eco-build || status=1; \
+	signoff run signoff/fhc_slice_eco.toml $(SIGNOFF_RECORD) -j $(THREADS) --out $(SIGNOFF_ECO_OUT) > build/signoff/eco.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/eco.log; \
+	( $(call signoff_checks,$(SIGNOFF_ECO_CHECKS),build/signoff/eco_checks.txt,$(THREADS)) ) || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/full.log || status=1; \
+	echo "signoff run, base: $$(grep -E '^SIGNOFF' build/signoff/full.log | tail -n 1)" > build/signoff/summary.txt; \
+	echo "signoff run, ECO: $$(grep -E '^SIGNOFF' build/signoff/eco.log | tail -n 1)" >> build/signoff/summary.txt; \
+	cat build/signoff/base_checks.txt build/signoff/eco_checks.txt >> build/signoff/summary.txt || status=1; \
+	grep -q '^FAIL' build/signoff/summary.txt && status=1; \
+	echo "time: $$(( $$(date +%s) - start )) s after the base's GDS" >> build/signoff/summary.txt; \
 	cat build/signoff/summary.txt; \
 	exit $$status
 
