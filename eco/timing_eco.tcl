@@ -35,10 +35,8 @@ report_routed_figures "at the start"
 set start_cells [record_cells]
 
 # Repair setup, then hold, on the extracted routing
-# At 943 ps the final base routing misses setup on five endpoints and keeps under 15 ps on about forty:
-# the ingress snapshot RB register (snapshot_rb, -21.2 ps), the tracker lane's operand registers
-# (operand_a and operand_b, -2.9 ps), and the basis bank's entry registers (entry_data, -0.5 ps). Hold
-# meets 5 ps at the start once the base's Vt swaps are in.
+# At 943 ps every base path with less than 37 ps of slack at 980 ps misses setup. The base repairs setup
+# with a 30 ps margin, so only a few endpoints are left short, and its Vt swap stage leaves 5 ps of hold.
 # Slew is not repaired here. The base meets it, and repair_design after the setup repair stopped with
 # RSZ-0074 on a net whose pins had been swapped, since the incremental router had not yet updated its
 # global route.
