@@ -37,12 +37,14 @@ final: $(RESULTS)/6_final.gds
 
 # Stage inputs, compared by content
 # make compares dates, which a checkout or a copy resets. Each stage therefore depends on a stamp that holds
-# the checksums of its inputs and is rewritten only when one of them changes.
+# the checksums of its inputs and is rewritten only when one of them changes. The placement stages time
+# with the copy of the constraints that the flow carries from synthesis, and a database need not change
+# when the constraints do, so those stages list the constraints too.
 NETLIST_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
 DATABASE_INPUTS = $(RESULTS)/1_2_yosys.v constraints/fhc_slice_func.sdc flow/synth_units.tcl
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_GLOBAL_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
-PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb constraints/fhc_slice_func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_GLOBAL_INPUTS = $(RESULTS)/2_floorplan.odb constraints/fhc_slice_func.sdc flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb constraints/fhc_slice_func.sdc flow/config.mk flow/detail_place.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/clock_route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_repair.tcl constraints/fhc_slice_func.sdc
 ROUTE_GLOBAL_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.mk flow/global_route.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/clock_route.mk

@@ -63,8 +63,9 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 # South edge: test mode
 # test_mode is held low by the tester and timed as an input, not set by case analysis. The kit's ICG
 # arcs from CLK to GCLK are conditioned on ENA and SE, and with either pin constant the timer passes no
-# rising edge through the always-open unit gates, which leaves their registers untimed.
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports test_mode]
+# rising edge through the always-open unit gates, which leaves their registers untimed. The pin is static
+# in each mode, so its budget leaves only the chip's wire from the test controller, 20% of the period.
+set_input_delay {*}$outside -max [expr {0.20 * $period}] [get_ports test_mode]
 set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # South edge: scan data
