@@ -64,8 +64,10 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 # test_mode is held low by the tester and timed as an input, not set by case analysis. The kit's ICG
 # arcs from CLK to GCLK are conditioned on ENA and SE, and with either pin constant the timer passes no
 # rising edge through the always-open unit gates, which leaves their registers untimed. The pin is static
-# in each mode, so its budget leaves only the chip's wire from the test controller, 20% of the period.
-set_input_delay {*}$outside -max [expr {0.20 * $period}] [get_ports test_mode]
+# in each mode, so its budget leaves only the chip's wire from the test controller, 5% of the period. The
+# unit gates stand high in the tree, about 200 ps before the mean register arrival that the budget counts
+# from, so a larger budget comes out of their enable setup.
+set_input_delay {*}$outside -max [expr {0.05 * $period}] [get_ports test_mode]
 set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # South edge: scan data

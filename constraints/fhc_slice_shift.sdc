@@ -38,8 +38,8 @@ set tester [at_mean_arrival scan_clk]
 # South edge: test mode
 # test_mode is held high by the tester, which opens every clock gate, and is timed as an input, not set
 # by case analysis. With ENA or SE of the kit's ICG constant, the timer passes no clock through the gate.
-# The pin is static in each mode, so it takes the functional file's 20% of the period.
-set_input_delay {*}$tester -max [expr {0.20 * $period}] [get_ports test_mode]
+# The pin is static in each mode, so it takes the functional file's 5% of the period.
+set_input_delay {*}$tester -max [expr {0.05 * $period}] [get_ports test_mode]
 set_input_delay {*}$tester -min 0 [get_ports test_mode]
 
 # South edge: scan data
