@@ -8,16 +8,16 @@ The slice is delivered in two revisions built from the same RTL and constraints.
 =========  ========  =======  ========================================================  ==============
 Revision   Clock     Run      Final database                                            State
 =========  ========  =======  ========================================================  ==============
-Base       0.980 ns  run 17   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    not signed off
-ECO        0.943 ns  run 19   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     not signed off
+Base       0.980 ns  run 20   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    not signed off
+ECO        0.943 ns  run 21   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     being built
 =========  ========  =======  ========================================================  ==============
 
-Both revisions give SIGNOFF PASS in run 19 and in ``signoff run --release``, and release 1.0 is built from these databases. Neither is signed off, because the clock tree misses its insertion delay and skew at SS. The open items are listed at the end of this page.
+In run 21, 27 of the command's 28 checks pass on the base, and its routing check did not finish for lack of memory. The ECO revision on run 20's base was still being built when this page was written. Release 1.0 holds older databases of both revisions, from runs 17 and 19, which predate the repair of the ingress and of the constraints. The open items are listed at the end of this page.
 
 Pins
 ----
 
-Every signal pin sits on the die boundary and is 0.024 um wide and 0.192 um deep. The pins are placed by ``flow/pins.tcl`` and listed below from the south end of an edge to the north, or from the west end to the east, as read from run 14's final database. ``flow/pins.tcl`` has not changed since, and the ECO revision of run 19 keeps the same pins in the same order, which its frozen check confirms. No signal pin lies on the north edge.
+Every signal pin sits on the die boundary and is 0.024 um wide and 0.192 um deep. The pins are placed by ``flow/pins.tcl`` and listed below from the south end of an edge to the north, or from the west end to the east, as read from run 14's final database. ``flow/pins.tcl`` has not changed since, and the floorplan check of run 20 finds every pin on its side. No signal pin lies on the north edge.
 
 =======  =====  ============================================================================  =====================  ==========
 Edge     Layer  Pins, in order                                                                Position (um)          Pitch (um)
@@ -37,20 +37,18 @@ The west pins stop below the north row of SRAMs and the east pins start above th
 Clock
 -----
 
-``clk`` enters at the southwest corner, where the chip's clock spine ends. It drives one SLVT buffer (``clkbuf_trunk_0``, BUFx16f) beside the pin, and a trunk of three more such buffers runs north and then east across the core at y = 78 um, on M6 and M7 (runs 16 and 17). Each unit clock gate hangs on the trunk net that passes nearest, and every register and SRAM sits one gate level below it. In scan shift the same pin carries the scan clock.
+``clk`` enters at the southwest corner, where the chip's clock spine ends. It drives one SLVT buffer (``clkbuf_trunk_0``, BUFx16f) beside the pin, and a trunk of three more such buffers runs north and then east across the core at y = 78 um, on M6 and M7 (runs 16, 17 and 20). Each unit clock gate hangs on the trunk net that passes nearest, and every register and SRAM sits one gate level below it. In scan shift the same pin carries the scan clock.
 
 You must balance the slice against its neighbours with the insertion delay below. It is the latest arrival at any register or SRAM clock pin, measured from ``clk`` by ``scripts/clock_tree.tcl`` on the final database with its extracted parasitics and without OCV derates. Skew is the spread between the earliest and the latest of those arrivals. These are the current figures, and they will change when the tree is reworked.
 
 =========  ======  ================  ================  ===========  ===========================================
 Revision   Corner  Insertion delay   Skew              Run          Source
 =========  ======  ================  ================  ===========  ===========================================
-Base       SS      369.9 ps          88.5 ps           run 17       ``make clock-tree`` on the final database
-Base       FF      243.6 ps          54.3 ps           run 17       ``make clock-tree`` on the final database
-ECO        SS      368.6 ps          87.6 ps           run 19       ``make eco-clock-tree`` on the ECO's final database
-ECO        FF      243.9 ps          54.9 ps           run 19       ``make eco-clock-tree`` on the ECO's final database
+Base       SS      346.4 ps          77.4 ps           run 21       ``make clock-tree`` on run 20's final database
+Base       FF      236.9 ps          57.3 ps           run 21       ``make clock-tree`` on run 20's final database
 =========  ======  ================  ================  ===========  ===========================================
 
-The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so both revisions miss at SS and pass at FF. At SS in run 17 the latest sink is an ingress register and the earliest is the clock pin of basis SRAM A3, at 281.4 ps. The ECO keeps the base's tree cells and connections, but it routes the block again, clock nets included, so its figures differ from the base's by up to 1.3 ps. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
+The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so the base passes with 3.6 ps and 2.6 ps to spare. At SS the latest sink is the clock pin of basis SRAM 9 and the earliest that of basis SRAM 2, at 269.0 ps. The ECO keeps the base's tree cells and connections, but it routes the block again, clock nets included, and in run 19 that moved its figures by up to 1.3 ps from its base's. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
 
 Port budgets
 ------------
@@ -65,10 +63,11 @@ Ports                                                                     Edge  
 ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``                      east   out        50%     490 ps    472 ps
 ``m_axis_tready``                                                         east   in         50%     490 ps    472 ps
 ``scan_in``, ``scan_out`` (functional mode)                               south  in, out    50%     490 ps    472 ps
+``test_mode``                                                             south  in         5%      49 ps     47 ps
 ``rst_n``, wire delay to the first synchronizer stage                     west   in         50%     490 ps    472 ps
 ========================================================================  =====  =========  ======  ========  ========
 
-The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The budgets are locked limits of the sign-off configuration, and the sign-off runs of run 19 time the ports against them. At SS the least slack of any port path is 48.4 ps in the base and 30.4 ps in the ECO, both from ``m_axis_tready`` into the egress output register (``make port-paths`` and ``make port-paths-eco``).
+The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The stream budgets are locked limits of the sign-off configuration, and the budget of ``test_mode`` is the project's own, explained under Constraints. The sign-off run of run 21 times the base's ports against them. At SS the least slack of any stream port path in the base is 35.5 ps, from ``m_axis_tready`` into the egress output register (``make port-paths``).
 
 Reset
 -----
@@ -87,7 +86,7 @@ Chains                             Length         Output
 1 to 7, 9 to 15                    768 flops      the pattern as shifted in
 =================================  =============  =====================================================
 
-The chains hold 12,286 flops in all (run 17). The scan flop of the kit has only an inverting output, so each chain inverts its data once for every flop, and a chain of odd length returns the pattern inverted. The three stages of the reset synchronizer are flops 565 to 567 of chain 3, consecutive and away from the chain's ends. The stitcher writes the order of every chain to ``scan_chains.txt`` in the flow's report folder, which is the file to give your test pattern tools. The scan ports have 50% of the period in and out at both clocks (5 ns at 10 ns in shift mode). ``make scan-shift`` shifts through every chain of the final netlist and passes on run 17's base. The ECO changes no flop and no chain. No test patterns have been generated.
+The chains hold 12,286 flops in all (run 20). The scan flop of the kit has only an inverting output, so each chain inverts its data once for every flop, and a chain of odd length returns the pattern inverted. The three stages of the reset synchronizer are flops 564 to 566 of chain 3, counted from ``scan_in[3]``, consecutive and away from the chain's ends (run 20). The stitcher writes the order of every chain to ``scan_chains.txt`` in the flow's report folder, which is the file to give your test pattern tools. The scan ports have 50% of the period in and out at both clocks (5 ns at 10 ns in shift mode). ``make scan-shift`` shifts through every chain of the final netlist and passes on run 20's base (run 21). The ECO changes no flop and no chain. No test patterns have been generated.
 
 Supplies
 --------
@@ -103,7 +102,7 @@ VDD   35     12.16 + 40 i, i = 0 to 6              12.16 + 40 j, j = 0 to 4     
 VSS   35     32.16 + 40 i, i = 0 to 6              32.16 + 40 j, j = 0 to 4              105
 ====  =====  ====================================  ====================================  ===========
 
-The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. The base uses 1.69% on its worst rail, 56% of the slice's share, and the ECO revision 1.75%, 58% of it (run 19). The analysis counts every SRAM at no less than 3 mW, one access per cycle. On the bench's sustained workload at TT the base draws 94.9 mW, 62.3 mW of it in the SRAMs with the limits' top-up, and the ECO revision 98.1 mW at its faster clock (run 19). These power and IR figures are estimates, because the SRAM power comes from typical-only models.
+The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. The base uses 1.68% on its worst rail (VDD), 56% of the slice's share, and 1.23% on VSS (run 21). The analysis counts every SRAM at no less than 3 mW, one access per cycle. On the bench's sustained workload at TT the base draws 94.6 mW (run 21). These power and IR figures are estimates, because the SRAM power comes from typical-only models.
 
 SRAM views
 ----------
@@ -115,7 +114,7 @@ The Liberty is used at every corner with a 10% derate in place of the 5% on the 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The views of release 1.0 were built from run 19's databases. The kit has one set of RC rules, so the one SPEF serves both corners.
+``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The views of release 1.0 were built from run 19's databases. Run 21 built the base's views from run 20's database. The kit has one set of RC rules, so the one SPEF serves both corners.
 
 =====================================================  ========================================================================
 File                                                   Contents
@@ -129,40 +128,40 @@ File                                                   Contents
 ``views_slow.sdc``, ``views_fast.sdc``                 the functional constraints without the port drivers, as used for the timing models
 =====================================================  ========================================================================
 
-The timing models hold ``scan_en`` low and keep ``test_mode`` as a timed input. Under case analysis on ``test_mode`` the always-open unit gates would have a constant enable, and the timer would then pass no clock to the stream registers behind them. The models are written without the constraints' port drivers, because ``write_timing_model`` would count the clock port's driver into every arc and the chip has drivers of its own.
+The timing models are written from the functional constraints without their port drivers, because ``write_timing_model`` would count the clock port's driver into every arc and the chip has drivers of its own.
+
+Constraints
+-----------
+
+A chip session that times the slice from its netlist and SPEF must read ``fhc_slice_func.sdc`` for the functional mode and ``fhc_slice_shift.sdc`` for scan shift, each in a session of its own, with the kit's Liberty. Both files time ``test_mode`` as an input with 5% of the period in, counted from the mean clock arrival like the other ports, and you must drive it from a static source that the tester holds low in functional mode and high in shift. Do not set ``test_mode`` by case analysis. The kit's ICG cells have their CLK to GCLK arcs conditioned on ENA and SE, so with ``test_mode`` constant the timer passes no rising edge through the always-open gates of the ingress, configuration unit, egress and basis bank, and their registers and every stream port path drop out of the timing. ``scan_en`` is held by case analysis, at 0 in the functional file and at 1 in the shift file, because it reaches only the scan multiplexers of the flops and the chip enables of the SRAMs.
+
+``make gate-timing`` and ``make gate-timing-eco`` read each revision's delivered netlist, SPEF and both files in OpenSTA with the kit's SS Liberty as installed, and count the endpoints that no clock edge checks. ``make gate-timing-cases`` shows the cause on one always-open gate with two registers behind it:
+
+==============================  ===============================  =============  ==========
+``test_mode``                   Setup between the registers      Hold           Endpoints unchecked
+==============================  ===============================  =============  ==========
+case analysis 0                 no path                          no path        2 of 2
+case analysis 1                 no path                          no path        2 of 2
+timed input (both files)        +869.3 ps                        +62.6 ps       0
+==============================  ===============================  =============  ==========
+
 
 The ECO revision's views are written from its own final database at 0.943 ns. Its pins and outline are frozen, so its abstract is the base's.
 
 ECO revision
 ------------
 
-The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on run 17's routed base database, ``make eco`` with ``eco/timing_eco.tcl``, ``eco/timing_eco_route.tcl`` and the swap stage of ``eco/timing_eco_swap.tcl`` and ``eco/timing_eco_swap_apply.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. The record "Second timing ECO for 1.06 GHz" describes the round.
-
-================================  =======================================  =========================================
-Item                              Base (run 17)                            ECO (run 19)
-================================  =======================================  =========================================
-Clock period                      0.980 ns                                 0.943 ns
-RTL, constraints and port shares  as frozen                                the same
-Macros, pins, outline             as placed                                the same (frozen check passes)
-Clock tree and registers          as built                                 the same cells (frozen check passes), clock nets routed again
-Cells                             103,058                                  103,212: 154 hold buffers added, 10 resized, 1 Vt-swapped, 7 with swapped input pins
-Setup at SS                       +15.8 ps                                 +5.5 ps
-Hold at FF                        +9.6 ps                                  +13.6 ps
-Sign-off                          SIGNOFF PASS                             SIGNOFF PASS
-================================  =======================================  =========================================
-
-The ECO changed 172 cells, 0.17% of the base's cells, against the limit of 3%. Equivalence with the synthesized netlist and the rtl check pass. You can swap one revision for the other without touching the chip's floorplan, pins or clock spine, but the timing models and the parasitics differ.
+The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on the routed base database, ``make eco`` with ``eco/timing_eco.tcl``, ``eco/timing_eco_route.tcl`` and the swap stage of ``eco/timing_eco_swap.tcl`` and ``eco/timing_eco_swap_apply.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. Run 21 builds it on run 20's base. At 0.943 ns the base's extracted routing missed setup by 6.6 ps on 49 endpoints, and the round's repair on that routing, with 120 cells new or resized, reached +15.6 ps of setup and +15.0 ps of hold before the block was routed again. The routing had not finished when this page was written, so the revision has no sign-off figures yet.
 
 What is not signed off
 ----------------------
 
-Both revisions give SIGNOFF PASS in run 19. The clock tree's two rows stay open in ``signoff/pending``, and they apply to both revisions, because the ECO keeps the base's tree:
-
 ===========================================  ================  ========================================================================
 Item                                         Revision          Figure
 ===========================================  ================  ========================================================================
-Clock insertion delay at SS                  both              369.9 ps against 350 ps (run 17), 368.6 ps in the ECO, after four attempts
-Clock skew at SS                             both              88.5 ps against 80 ps (run 17), 87.6 ps in the ECO
+Sign-off run                                 base              27 of 28 checks pass in run 21; the routing check did not finish, for lack of memory
+Sign-off run and scripts                     ECO               not run yet on run 20's base
+Clock insertion delay and skew at SS         ECO               not measured yet; the base passes (346.4 ps and 77.4 ps)
 ===========================================  ================  ========================================================================
 
 The DRC deck of the sign-off runs covered 122 of the die's 609 windows.

@@ -3,29 +3,31 @@ Runs
 
 Each row is one run of the flow on the whole slice at 0.980 ns. Slack is at the slow corner (SS, 0.63 V, 100 C) in functional mode, with 5% OCV, the SRAMs' 10% derate, 30 ps setup uncertainty and scan flops. Up to run 8 it is read on placement parasitics with ideal clocks, and hold at the fast corner before any hold repair. Area is the placed design area with the SRAMs. The figures were read from the databases with OpenSTA in OpenROAD, in the session that the record names, except where a note gives the flow's own report.
 
-===  =============================  ==================  =========  ========  =========  ========  ===  ==========  =============================================
-Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hold       Overflow  DRC  Area (um2)  Record
-===  =============================  ==================  =========  ========  =========  ========  ===  ==========  =============================================
-1    four lanes                     synthesis           n/a        n/a       n/a        n/a       n/a  32,854 (1)  ``synth_first.rst``
-2    three lanes                    detailed place      -5,615     -58.4     not read   n/a       n/a  33,007      ``place_first.rst``
-3    lanes reworked                 detailed place      -427       -20.0     not read   n/a       n/a  not read    ``place_first.rst``
-4    ring read registered           detailed place      +74        0         -3.6 ps    n/a       n/a  31,165      ``place_first.rst``
-5    3fca9b2                        detailed place      -810       -456      -2.5 ps    n/a       n/a  31,101      ``place_first.rst``
-6    7f1fe2e                        detailed place      -393       -9.4      not read   n/a       n/a  not read    ``place_second.rst``
-7    3d500d5, ingress region        detailed place      -80        -0.17     -10.5 ps   n/a       n/a  not read    ``place_second.rst``
-8    trial snapshot read, not kept  detailed place      -100       -0.12     -7.9 ps    n/a       n/a  not read    ``place_second.rst``
-9    3d500d5, flow dbf2f15          detailed route (2)  +0.2       0         met (3)    0         n/a  not read    ``clock_tree_first.rst``, ``route_first.rst``
-10   release registered             detailed place      +22.6      0         not read   n/a       n/a  30,038 (1)  ``place_third.rst``
-11   3d500d5, own trunk (4)         clock tree          not read   not read  not read   n/a       n/a  not read    ``clock_tree_second.rst``
-12   5d0fe4f, flow d76f23b          GDS, sign-off       -24.3 (5)  -0.047    +2.4 (5)   0         65   31,623 (6)  ``route_second.rst``, ``signoff_first.rst``
-13   5d0fe4f, flow ee92248          GDS, sign-off       +11.6 (5)  0         -16.6 (5)  0         0    31,623 (6)  ``signoff_second.rst``
-14   5d0fe4f, flow b343553 (7)      GDS, sign-off       +6.8 (5)   0         -4.6 (5)   0         0    31,640 (6)  ``signoff_third.rst``, ``clock_tree_third.rst``
-15   ECO of run 14 at 0.943 ns (8)  GDS, sign-off       -5.1 (5)   -0.005    met (5)    n/a       0    not read    ``eco_first.rst``
-16   5d0fe4f, flow dcdf194 (9)      GDS, sign-off       +15.8 (5)  0         -4.9 (5)   0         0    31,660 (6)  ``signoff_fourth.rst``, ``clock_tree_fourth.rst``, ``route_spread.rst``
-17   5d0fe4f, flow 8382a82 (10)     GDS, sign-off       +15.8 (5)  0         +9.6 (5)   0         0    31,661 (6)  ``signoff_fifth.rst``
-18   ECO of run 17 (11)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       (11) 31,672 (6)  ``eco_second.rst``
-19   ECO of run 17 (12)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       0    31,672 (6)  ``eco_second.rst``, ``signoff_fifth.rst``
-===  =============================  ==================  =========  ========  =========  ========  ===  ==========  =============================================
+===  =============================  ==================  =========  ========  =========  ========  ====  ==========  =============================================
+Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hold       Overflow  DRC   Area (um2)  Record
+===  =============================  ==================  =========  ========  =========  ========  ====  ==========  =============================================
+1    four lanes                     synthesis           n/a        n/a       n/a        n/a       n/a   32,854 (1)  ``synth_first.rst``
+2    three lanes                    detailed place      -5,615     -58.4     not read   n/a       n/a   33,007      ``place_first.rst``
+3    lanes reworked                 detailed place      -427       -20.0     not read   n/a       n/a   not read    ``place_first.rst``
+4    ring read registered           detailed place      +74        0         -3.6 ps    n/a       n/a   31,165      ``place_first.rst``
+5    3fca9b2                        detailed place      -810       -456      -2.5 ps    n/a       n/a   31,101      ``place_first.rst``
+6    7f1fe2e                        detailed place      -393       -9.4      not read   n/a       n/a   not read    ``place_second.rst``
+7    3d500d5, ingress region        detailed place      -80        -0.17     -10.5 ps   n/a       n/a   not read    ``place_second.rst``
+8    trial snapshot read, not kept  detailed place      -100       -0.12     -7.9 ps    n/a       n/a   not read    ``place_second.rst``
+9    3d500d5, flow dbf2f15          detailed route (2)  +0.2       0         met (3)    0         n/a   not read    ``clock_tree_first.rst``, ``route_first.rst``
+10   release registered             detailed place      +22.6      0         not read   n/a       n/a   30,038 (1)  ``place_third.rst``
+11   3d500d5, own trunk (4)         clock tree          not read   not read  not read   n/a       n/a   not read    ``clock_tree_second.rst``
+12   5d0fe4f, flow d76f23b          GDS, sign-off       -24.3 (5)  -0.047    +2.4 (5)   0         65    31,623 (6)  ``route_second.rst``, ``signoff_first.rst``
+13   5d0fe4f, flow ee92248          GDS, sign-off       +11.6 (5)  0         -16.6 (5)  0         0     31,623 (6)  ``signoff_second.rst``
+14   5d0fe4f, flow b343553 (7)      GDS, sign-off       +6.8 (5)   0         -4.6 (5)   0         0     31,640 (6)  ``signoff_third.rst``, ``clock_tree_third.rst``
+15   ECO of run 14 at 0.943 ns (8)  GDS, sign-off       -5.1 (5)   -0.005    met (5)    n/a       0     not read    ``eco_first.rst``
+16   5d0fe4f, flow dcdf194 (9)      GDS, sign-off       +15.8 (5)  0         -4.9 (5)   0         0     31,660 (6)  ``signoff_fourth.rst``, ``clock_tree_fourth.rst``, ``route_spread.rst``
+17   5d0fe4f, flow 8382a82 (10)     GDS, sign-off       +15.8 (5)  0         +9.6 (5)   0         0     31,661 (6)  ``signoff_fifth.rst``
+18   ECO of run 17 (11)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       (11)  31,672 (6)  ``eco_second.rst``
+19   ECO of run 17 (12)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       0     31,672 (6)  ``eco_second.rst``, ``signoff_fifth.rst``
+20   f957709, flow f34c2a2 (13)     GDS, sign-off       +30.4 (5)  0         +3.5 (5)   0         0     31,603 (6)  ``signoff_sixth.rst``
+21   ECO of run 20 (14)             ECO routing         not read   not read  not read   n/a       n/a   not read    ``signoff_sixth.rst``
+===  =============================  ==================  =========  ========  =========  ========  ====  ==========  =============================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
 
@@ -35,7 +37,7 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 
 (5) From the whole sign-off run on extracted parasitics, setup at SS and hold at FF. At global route, after repair, run 12 read +8.2 ps and run 13 +31.2 ps of setup, and both met hold within the flow's 15 ps margin. The DRC column adds the command's DRC and routing markers (run 12: 38 and 27).
 
-(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14, 13,953 um2 in run 17 and 13,964 um2 in the ECO of runs 18 and 19.
+(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14, 13,953 um2 in run 17, 13,964 um2 in the ECO of runs 18 and 19 and 13,895 um2 in run 20.
 
 (7) Run 14 repeats run 13 to detailed routing and then adds the repair stage on the routed database, which routes the block again. Its tree database also served the third clock tree trials (``clock_tree_third.rst``).
 
@@ -48,6 +50,10 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 (11) Run 18 is the ECO at 0.943 ns on run 17's first final database. Timing, equivalence and the frozen check passed, and DRC, routing and LVS failed on the lost shapes that it took over from that base and added in its own swap stage (``eco_second.rst``).
 
 (12) Run 19 is ``make signoff THREADS=12 SIGNOFF_RECORD=--record`` at commit 051c075. It rebuilt the ECO on run 17's rebuilt base and signed off both revisions: SIGNOFF PASS for ``fhc_slice`` and ``fhc_slice_eco``.
+
+(13) Run 20 builds the base from an empty build folder on a new machine, with the ingress repaired and ``test_mode`` timed in both modes: ``make synth`` at commit f957709 and ``make final THREADS=13`` at commit f34c2a2. The flow was started from the netlist four times as the budget of ``test_mode`` was settled (``signoff_sixth.rst``).
+
+(14) Run 21 is ``make signoff THREADS=13 SIGNOFF_RECORD=--record`` at commit f34c2a2 in run 20's build folder: the ECO at 0.943 ns on run 20's base beside the base's sign-off, then the ECO's sign-off and the project's scripts. Run 20's figures come from its sign-off in run 21, in which the routing check did not finish for lack of memory, so its DRC column counts the command's DRC markers only.
 
 (4) Run 11 builds the tree on run 9's placement and stops before repair: 448.6 ps of insertion and 101.5 ps of skew at SS.
 
