@@ -575,8 +575,10 @@ signoff-base: $(RESULTS)/6_final.gds
 	tail -n 3 build/signoff/full.log
 	@$(call signoff_checks,$(SIGNOFF_BASE_CHECKS),build/signoff/base_checks.txt,$(SIGNOFF_SIDE_THREADS))
 
+# The flow's step targets have no order among themselves, so the ECO's make runs one job, whatever
+# the jobs of the make above it.
 signoff-eco-build: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_ECO_THREADS) eco
+	$(MAKE) --no-print-directory --jobs=1 THREADS=$(SIGNOFF_ECO_THREADS) eco
 
 signoff: $(RESULTS)/6_final.gds
 	@mkdir -p build/signoff
