@@ -53,7 +53,7 @@ Plan
      - A stock tree on this die reads about 300 ps in LVT before the 220 um trunk, so insertion came to about 380 ps. Mixed gate levels with a trunk of its own had given 84 ps of skew, over 80.
      - serious
      - A stage-by-stage insertion budget, an SLVT trunk at double spacing on M4 to M7, one level of unit gates for every sink, and synthesis gates only at the leaves. The plan's double width was dropped, because the kit forbids a width at an even multiple of the minimum (DRC of run 12).
-     - ``scripts/clock_tree.tcl`` at SS: 539 ps of insertion and 187 ps of skew on the stock tree of run 9 and 449 ps and 102 ps on the planned trunk of run 11, both on placement parasitics, and 433 ps and 112 ps on run 12's extracted routing (294 ps and 82 ps at FF). The finding is not yet closed (``runs/clock_tree_second.rst``, ``runs/signoff_first.rst``, ``signoff/pending``).
+     - ``scripts/clock_tree.tcl`` at SS: 539 ps of insertion and 187 ps of skew on the stock tree of run 9 and 449 ps and 102 ps on the planned trunk of run 11, both on placement parasitics, and 433 ps and 112 ps on run 12's extracted routing (294 ps and 82 ps at FF). The fourth tree read 369.9 ps and 88.5 ps on run 17, and 346.4 ps and 77.4 ps on run 20's base, 346.5 ps and 77.1 ps on its ECO revision, within the limits by 3.6 ps and 2.6 ps (``runs/clock_tree_fourth.rst``, ``runs/signoff_sixth.rst``).
    * - R9
      - The sign-off command adds ``power.macro_mw`` to each SRAM's Liberty power, which already counts 2.87 mW at 1.02 GHz, so 3 mW counted about 5.9 mW each. The feed model had been measured at 1.6 W/mm2, while the basis rows reach about 4.3 W/mm2.
      - serious

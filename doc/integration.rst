@@ -8,11 +8,11 @@ The slice is delivered in two revisions built from the same RTL and constraints.
 =========  ========  =======  ========================================================  ==============
 Revision   Clock     Run      Final database                                            State
 =========  ========  =======  ========================================================  ==============
-Base       0.980 ns  run 20   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    not signed off
-ECO        0.943 ns  run 21   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     being built
+Base       0.980 ns  run 20   ``build/flow/results/asap7/fhc_slice/base/6_final.odb``    SIGNOFF PASS
+ECO        0.943 ns  run 21   ``build/flow/results/asap7/fhc_slice/eco/6_final.odb``     SIGNOFF PASS
 =========  ========  =======  ========================================================  ==============
 
-In run 21, 27 of the command's 28 checks pass on the base, and its routing check did not finish for lack of memory. The ECO revision on run 20's base was still being built when this page was written. Release 1.0 holds older databases of both revisions, from runs 17 and 19, which predate the repair of the ingress and of the constraints. The open items are listed at the end of this page.
+Both revisions give SIGNOFF PASS in run 22, and every project script passes on both, but not yet in one ``make signoff`` run, so the design is not signed off by the specification's definition. Release 1.0 holds older databases of both revisions, from runs 17 and 19, which predate the repair of the ingress and of the constraints. The open items are listed at the end of this page.
 
 Pins
 ----
@@ -46,9 +46,11 @@ Revision   Corner  Insertion delay   Skew              Run          Source
 =========  ======  ================  ================  ===========  ===========================================
 Base       SS      346.4 ps          77.4 ps           run 21       ``make clock-tree`` on run 20's final database
 Base       FF      236.9 ps          57.3 ps           run 21       ``make clock-tree`` on run 20's final database
+ECO        SS      346.5 ps          77.1 ps           run 22       ``make eco-clock-tree`` on the ECO's final database
+ECO        FF      236.9 ps          56.9 ps           run 22       ``make eco-clock-tree`` on the ECO's final database
 =========  ======  ================  ================  ===========  ===========================================
 
-The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so the base passes with 3.6 ps and 2.6 ps to spare. At SS the latest sink is the clock pin of basis SRAM 9 and the earliest that of basis SRAM 2, at 269.0 ps. The ECO keeps the base's tree cells and connections, but it routes the block again, clock nets included, and in run 19 that moved its figures by up to 1.3 ps from its base's. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
+The specification allows 350 ps of insertion delay and 80 ps of skew at SS, so both revisions pass, the base with 3.6 ps and 2.6 ps to spare. At SS the latest sink is the clock pin of basis SRAM 9 and the earliest that of basis SRAM 2, at 269.0 ps. The ECO keeps the base's tree cells and connections, but it routes the block again, clock nets included, and in run 22 its figures differ from the base's by up to 0.4 ps. The SRAM clock pins rest on typical-only models, so their arrivals are estimates.
 
 Port budgets
 ------------
@@ -67,7 +69,7 @@ Ports                                                                     Edge  
 ``rst_n``, wire delay to the first synchronizer stage                     west   in         50%     490 ps    472 ps
 ========================================================================  =====  =========  ======  ========  ========
 
-The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The stream budgets are locked limits of the sign-off configuration, and the budget of ``test_mode`` is the project's own, explained under Constraints. The sign-off run of run 21 times the base's ports against them. At SS the least slack of any stream port path in the base is 35.5 ps, from ``m_axis_tready`` into the egress output register (``make port-paths``).
+The output stream has the larger share, because the framer sits across the slice row. The minimum delay of every port is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every port with a 10 fF load, so your driver and wire must be at least as strong. ``rst_n`` has no hold check, since the synchronizer absorbs it. The stream budgets are locked limits of the sign-off configuration, and the budget of ``test_mode`` is the project's own, explained under Constraints. The sign-off runs time the ports of both revisions against them. At SS the least slack of any stream port path is 35.5 ps in the base and 18.4 ps in the ECO, both from ``m_axis_tready`` into the egress output register (``make port-paths`` and ``make port-paths-eco``).
 
 Reset
 -----
@@ -102,7 +104,7 @@ VDD   35     12.16 + 40 i, i = 0 to 6              12.16 + 40 j, j = 0 to 4     
 VSS   35     32.16 + 40 i, i = 0 to 6              32.16 + 40 j, j = 0 to 4              105
 ====  =====  ====================================  ====================================  ===========
 
-The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. The base uses 1.68% on its worst rail (VDD), 56% of the slice's share, and 1.23% on VSS (run 21). The analysis counts every SRAM at no less than 3 mW, one access per cycle. On the bench's sustained workload at TT the base draws 94.6 mW (run 21). These power and IR figures are estimates, because the SRAM power comes from typical-only models.
+The specification gives this level 3% static drop on each rail, counted from the bump sites to the cells. That is the slice's share of the chip's IR budget, and any drop above the bump sites, in the package and the bumps, must fit in the rest of the chip's budget. The base uses 1.68% on its worst rail (VDD), 56% of the slice's share, and 1.23% on VSS (run 21), and the ECO revision 1.74% and 1.27% (run 22). The analysis counts every SRAM at no less than 3 mW, one access per cycle. On the bench's sustained workload at TT the base draws 94.6 mW and the ECO revision 97.8 mW at its faster clock. These power and IR figures are estimates, because the SRAM power comes from typical-only models.
 
 SRAM views
 ----------
@@ -114,7 +116,7 @@ The Liberty is used at every corner with a 10% derate in place of the 5% on the 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The views of release 1.0 were built from run 19's databases. Run 21 built the base's views from run 20's database. The kit has one set of RC rules, so the one SPEF serves both corners.
+``make views`` writes the views of both revisions into ``build/views/base`` and ``build/views/eco`` (``make views-base`` and ``make views-eco`` build one of them), and builds the routed databases from the checkout first if they are missing. The views of release 1.0 were built from run 19's databases. Runs 21 and 22 built the views of both revisions from run 20's base and its ECO revision. The kit has one set of RC rules, so the one SPEF serves both corners.
 
 =====================================================  ========================================================================
 File                                                   Contents
@@ -145,23 +147,33 @@ case analysis 1                 no path                          no path        
 timed input (both files)        +869.3 ps                        +62.6 ps       0
 ==============================  ===============================  =============  ==========
 
+On the hand-off netlist of run 20's base the delivered files leave no endpoint unchecked in either mode, and the files of release 1.0, which held ``test_mode`` by case analysis, leave 7,737 in func and 25,439 in shift (``runs/signoff_sixth.rst``). The ECO revision's netlist also has none unchecked (run 22).
 
 The ECO revision's views are written from its own final database at 0.943 ns. Its pins and outline are frozen, so its abstract is the base's.
 
 ECO revision
 ------------
 
-The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on the routed base database, ``make eco`` with ``eco/timing_eco.tcl``, ``eco/timing_eco_route.tcl`` and the swap stage of ``eco/timing_eco_swap.tcl`` and ``eco/timing_eco_swap_apply.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. Run 21 builds it on run 20's base. At 0.943 ns the base's extracted routing missed setup by 6.6 ps on 49 endpoints, and the round's repair on that routing, with 120 cells new or resized, reached +15.6 ps of setup and +15.0 ps of hold before the block was routed again. The routing had not finished when this page was written, so the revision has no sign-off figures yet.
+The ECO revision raises the clock to 1.06 GHz (0.943 ns) by a timing ECO on run 20's routed base database, ``make eco`` with ``eco/timing_eco.tcl``, ``eco/timing_eco_route.tcl`` and the swap stage of ``eco/timing_eco_swap.tcl`` and ``eco/timing_eco_swap_apply.tcl``. It has its own sign-off configuration, ``signoff/fhc_slice_eco.toml``, with the same limits and a frozen table. The record "Sixth whole sign-off run" describes the round.
+
+================================  =======================================  =========================================
+Item                              Base (run 20)                            ECO (runs 21 and 22)
+================================  =======================================  =========================================
+Clock period                      0.980 ns                                 0.943 ns
+RTL, constraints and port shares  as frozen                                the same
+Macros, pins, outline             as placed                                the same (frozen check passes)
+Clock tree and registers          as built                                 the same cells (frozen check passes), clock nets routed again
+Cells                             102,417                                  102,494: 77 added, 20 resized, 23 Vt-swapped, 10 with swapped input pins
+Setup at SS                       +30.4 ps                                 +5.6 ps
+Hold at FF                        +3.5 ps                                  +4.9 ps
+Sign-off                          SIGNOFF PASS                             SIGNOFF PASS
+================================  =======================================  =========================================
+
+The ECO changed 130 cells, 0.13% of the base's cells, against the limit of 3%. Equivalence with the synthesized netlist and the rtl check pass. You can swap one revision for the other without touching the chip's floorplan, pins or clock spine, but the timing models and the parasitics differ.
 
 What is not signed off
 ----------------------
 
-===========================================  ================  ========================================================================
-Item                                         Revision          Figure
-===========================================  ================  ========================================================================
-Sign-off run                                 base              27 of 28 checks pass in run 21; the routing check did not finish, for lack of memory
-Sign-off run and scripts                     ECO               not run yet on run 20's base
-Clock insertion delay and skew at SS         ECO               not measured yet; the base passes (346.4 ps and 77.4 ps)
-===========================================  ================  ========================================================================
+Every check of the sign-off command and every project script passes on both revisions, and ``signoff/pending`` is empty. They passed in two runs, not in the one ``make signoff`` run that the specification asks for: run 21 lost the base's routing check to the machine's memory while the ECO's router ran beside it and stopped at the ECO's GDS merge, and run 22 finished both by hand. The clock tree passes with 3.6 ps of insertion delay and 2.6 ps of skew to spare at SS.
 
 The DRC deck of the sign-off runs covered 122 of the die's 609 windows.

@@ -26,7 +26,7 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 18   ECO of run 17 (11)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       (11)  31,672 (6)  ``eco_second.rst``
 19   ECO of run 17 (12)             GDS, sign-off       +5.5 (5)   0         +13.6 (5)  n/a       0     31,672 (6)  ``eco_second.rst``, ``signoff_fifth.rst``
 20   f957709, flow f34c2a2 (13)     GDS, sign-off       +30.4 (5)  0         +3.5 (5)   0         0     31,603 (6)  ``signoff_sixth.rst``
-21   ECO of run 20 (14)             ECO routing         not read   not read  not read   n/a       n/a   not read    ``signoff_sixth.rst``
+21   ECO of run 20 (14)             GDS, sign-off       +5.6 (5)   0         +4.9 (5)   n/a       0     31,610 (6)  ``signoff_sixth.rst``
 ===  =============================  ==================  =========  ========  =========  ========  ====  ==========  =============================================
 
 (1) Synthesized cell area with the SRAMs, from the synthesis report.
@@ -37,7 +37,7 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 
 (5) From the whole sign-off run on extracted parasitics, setup at SS and hold at FF. At global route, after repair, run 12 read +8.2 ps and run 13 +31.2 ps of setup, and both met hold within the flow's 15 ps margin. The DRC column adds the command's DRC and routing markers (run 12: 38 and 27).
 
-(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14, 13,953 um2 in run 17, 13,964 um2 in the ECO of runs 18 and 19 and 13,895 um2 in run 20.
+(6) Cell area plus 17,708 um2 of SRAMs, from the sign-off report: 13,915 um2 of cells in runs 12 and 13, 13,932 um2 in run 14, 13,953 um2 in run 17, 13,964 um2 in the ECO of runs 18 and 19 13,895 um2 in run 20 and 13,902 um2 in its ECO revision.
 
 (7) Run 14 repeats run 13 to detailed routing and then adds the repair stage on the routed database, which routes the block again. Its tree database also served the third clock tree trials (``clock_tree_third.rst``).
 
@@ -53,7 +53,7 @@ Run  RTL                            Stage reached       WNS (ps)   TNS (ns)  Hol
 
 (13) Run 20 builds the base from an empty build folder on a new machine, with the ingress repaired and ``test_mode`` timed in both modes: ``make synth`` at commit f957709 and ``make final THREADS=13`` at commit f34c2a2. The flow was started from the netlist four times as the budget of ``test_mode`` was settled (``signoff_sixth.rst``).
 
-(14) Run 21 is ``make signoff THREADS=13 SIGNOFF_RECORD=--record`` at commit f34c2a2 in run 20's build folder: the ECO at 0.943 ns on run 20's base beside the base's sign-off, then the ECO's sign-off and the project's scripts. Run 20's figures come from its sign-off in run 21, in which the routing check did not finish for lack of memory, so its DRC column counts the command's DRC markers only.
+(14) Run 21 is ``make signoff THREADS=13 SIGNOFF_RECORD=--record`` at commit f34c2a2 in run 20's build folder: the ECO at 0.943 ns on run 20's base beside the base's sign-off and scripts. The base's routing check was ended by the kernel for lack of memory, and the ECO's GDS merge failed, because the ECO's make had inherited two jobs. Run 22 finished by hand at commit 046132f: ``make eco`` for the ECO's GDS, ``signoff run --record`` on both revisions and the ECO's scripts. The figures of rows 20 and 21 are from run 22's sign-off runs.
 
 (4) Run 11 builds the tree on run 9's placement and stops before repair: 448.6 ps of insertion and 101.5 ps of skew at SS.
 

@@ -16,16 +16,16 @@ fhc_slice,timed_endpoints,53149
 fhc_slice,wire_length_um,862766
 fhc_slice_eco,bench_cycles_per_vector,85.96
 fhc_slice_eco,bench_update_cycles,910
-fhc_slice_eco,cell_area_um2,13964.1
+fhc_slice_eco,cell_area_um2,13901.8
 fhc_slice_eco,core_area_um2,57715.3
 fhc_slice_eco,die_area_um2,59839.1
 fhc_slice_eco,excepted_endpoints,4
-fhc_slice_eco,exceptions,8
-fhc_slice_eco,hold_slack_ns,0.01363
+fhc_slice_eco,exceptions,6
+fhc_slice_eco,hold_slack_ns,0.004868
 fhc_slice_eco,max_delays_ns,0.9615
 fhc_slice_eco,period_ns,0.943
-fhc_slice_eco,power_mw,98.1152
-fhc_slice_eco,setup_slack_ns,0.005549
-fhc_slice_eco,synth_cells,99784
-fhc_slice_eco,timed_endpoints,42703
-fhc_slice_eco,wire_length_um,850584
+fhc_slice_eco,power_mw,97.8177
+fhc_slice_eco,setup_slack_ns,0.005605
+fhc_slice_eco,synth_cells,99471
+fhc_slice_eco,timed_endpoints,53149
+fhc_slice_eco,wire_length_um,862846

@@ -1,7 +1,7 @@
 Sixth whole sign-off run
 ========================
 
-Runs 20 and 21 build both revisions again from an empty build folder, after two repairs: the ingress now takes configuration beats during a zero fill, and the delivered constraints time ``test_mode`` instead of holding it by case analysis. Run 20 is the base, ``make synth`` at commit f957709 and ``make final THREADS=13`` at commit f34c2a2. Run 21 is ``make signoff THREADS=13 SIGNOFF_RECORD=--record`` at commit f34c2a2 in the same build folder: the ECO revision on run 20's base, both sign-off runs and the project's scripts. The SRAM views are typical only, so every SRAM path, power and IR figure is an estimate.
+Runs 20 and 21 build both revisions again from an empty build folder, after two repairs: the ingress now takes configuration beats during a zero fill, and the delivered constraints time ``test_mode`` instead of holding it by case analysis. Run 20 is the base, ``make synth`` at commit f957709 and ``make final THREADS=13`` at commit f34c2a2. Run 21 is ``make signoff THREADS=13 SIGNOFF_RECORD=--record`` at commit f34c2a2 in the same build folder: the ECO revision on run 20's base, with the base's sign-off run and scripts beside it. Run 22 finished by hand at commit 046132f what run 21 left: the ECO's GDS, its sign-off run and scripts, and the base's sign-off run again. The SRAM views are typical only, so every SRAM path, power and IR figure is an estimate.
 
 Configuration beats held through a zero fill
 --------------------------------------------
@@ -90,7 +90,11 @@ In run 21 the base's sign-off run took 4 of the 13 threads beside the ECO's buil
             error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 85 STEP 2428 ;; see .../routing/tile17.log
     SIGNOFF FAIL fhc_slice (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The kernel ended the routing check's OpenROAD tile for lack of memory (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:8390392kB``) while the ECO's detailed router held 36 GB beside it. The base's OOM score had been raised so that the kernel would take the sign-off rather than the ECO. The check is a failure of this run, not a result on the layout.
+The kernel ended the routing check's OpenROAD tile for lack of memory (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:8390392kB``) while the ECO's detailed router held 36 GB beside it. The base's OOM score had been raised so that the kernel would take the sign-off rather than the ECO. The check is a failure of this run, not a result on the layout. Run 22 ran it again alone once the ECO's router had ended (``signoff run signoff/fhc_slice.toml --only routing -j 2``), and then the base's whole sign-off run (``--record -j 4``), beside the ECO's sign-off::
+
+    PASS  routing      5 of 5 items passed, 929 s
+    PASS  drc          3 of 3 items passed, 2655 s
+    SIGNOFF PASS fhc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The base's figures, written to ``runs/signoff.csv``: +30.4 ps of setup at SS and +3.5 ps of hold at FF (``s_axis_tdata[145]`` into the ingress input register), 94.6 mW on the workload at TT, and 1.68% of static drop on VDD and 1.23% on VSS. Every project script of the base passes in the same run (``build/signoff/base_checks.txt``):
 
@@ -113,20 +117,64 @@ The clock tree meets the specification on this base for the first time. The tree
 ECO revision
 ------------
 
-Run 21 builds the ECO on run 20's base at 9 threads, beside the base's sign-off. At 943 ps the base's extracted routing misses setup on 49 endpoints::
+Run 21 built the ECO on run 20's base at 9 threads, beside the base's sign-off. At 943 ps the base's extracted routing misses setup on 49 endpoints::
 
     Routed figures at the start
     worst slack max -6.63
     worst slack min 12.57
     tns max -52.88
 
-The repair on that routing reached +15.59 ps of setup and +15.00 ps of hold with 120 cells new or resized, and the block is routed again. That routing had not finished when this record was written, so the ECO revision has no sign-off figures here.
+The repair on that routing reached +15.59 ps of setup and +15.00 ps of hold with 120 cells new or resized, and the block was routed again to 0 violations. The swap stage found nothing under 5 ps of hold::
+
+    Routed figures before the Vt swaps
+    worst slack max 5.60
+    worst slack min 13.87
+
+The flow's final report and GDS merge then ran side by side, since the ECO's make had inherited the two jobs of ``make signoff``'s inner make, and the merge read the DEF before the report had written it::
+
+    ERROR: RuntimeError: Unable to open file: .../results/asap7/fhc_slice/eco//6_final.def (errno=2) in Layout.read
+    make[1]: *** [Makefile:579: signoff-eco-build] Error 2
+
+Run 21 was stopped there. The ECO's make now runs one job (commit 046132f), and in run 22 ``make eco THREADS=12`` redid only the report and the GDS, since the stamps of the earlier stages matched. The ECO's sign-off and scripts then passed::
+
+    PASS  routing      5 of 5 items passed, 1404 s
+    SIGNOFF PASS fhc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================================  ==========================================================================
+Script                                             Outcome
+=================================================  ==========================================================================
+``make eco-touched``, ``eco-touched-bad``          pass, 130 cells (0.13%): 77 added, 20 resized, 23 Vt-swapped, 10 pin-swapped
+``make eco-slvt-share``                            pass, 14.7% (15,078 of 102,494 cells)
+``make eco-clock-tree``                            pass, 346.5 ps and 77.1 ps at SS, 236.9 ps and 56.9 ps at FF
+``make port-paths-eco``                            least slack 18.4 ps, ``m_axis_tready``
+``make gate-timing-eco``                           pass, 0 endpoints unchecked in func and in shift
+=================================================  ==========================================================================
+
+The ECO's figures, written to ``runs/signoff.csv``: +5.6 ps of setup at SS, +4.9 ps of hold at FF (``s_axis_tdata[138]`` into the ingress input register), 97.8 mW on the workload, and 1.74% of static drop on VDD and 1.27% on VSS.
+
+Before and after
+----------------
+
+=======================================  ======================  ======================
+Figure                                   Runs 17 and 19          Runs 20 to 22
+=======================================  ======================  ======================
+Synthesized cells                        99,784                  99,471
+Base setup at SS, hold at FF             +15.8 ps, +9.6 ps       +30.4 ps, +3.5 ps
+ECO setup at SS, hold at FF              +5.5 ps, +13.6 ps       +5.6 ps, +4.9 ps
+ECO cells touched                        172 (0.17%)             130 (0.13%)
+Insertion delay and skew at SS, base     369.9 ps, 88.5 ps       346.4 ps, 77.4 ps
+Timed endpoints in sign-off              42,703                  53,149
+Unchecked endpoints, func and shift      7,737 and 25,439        0 and 0
+SLVT share, base                         14.8%                   14.7%
+Static IR drop, worst rail, base         1.69%                   1.68%
+=======================================  ======================  ======================
+
+The unchecked endpoints are counted by ``scripts/gate_timing.tcl`` on run 20's hand-off netlist with the kit's Liberty, with the constraints of commit 5b4a3fb on the left and those of commit f34c2a2 on the right.
 
 Not checked
 -----------
 
-- The base's routing check was not run to its end in run 21.
-- ``make signoff`` did not run from an empty build folder in one go. Run 20's base was built by ``make synth`` and ``make final`` in the folder in which run 21 ran, with the same stage inputs.
+- No single ``make signoff`` run passed both revisions. The fix of commit 046132f has not run inside ``make signoff``, and the base's sign-off beside the ECO's router needs more memory than the machine has.
 - The route spread between the two routings was not measured on run 20.
 - The sign-off DRC ran on 122 of the die's 609 windows, as the command chose them.
 - Every SRAM timing path, the SRAM power, the IR drop and the SRAM clock arrivals rest on typical-only views and are estimates.
