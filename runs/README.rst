@@ -67,3 +67,5 @@ Continuous integration
 ``make ci`` from a fresh clone of commit ff2ba00, with an empty ``HOME`` and an empty build folder, at 4 threads, passed in 54 minutes: design, bench and mutants (mutants alone 508 s), the model's tests, synthesis, floorplan and placement, ``signoff run --early`` on the placed database (placement, exceptions, sdc and constrained pass), and the floorplan and scan check with its spoilt case. The aim of 20 minutes is not met. Coverage joined the CI run at commit a881c78, after that run.
 
 ``.ci/run`` from a fresh clone of commit 87b3d03, with an empty ``HOME`` and an empty build folder, at 12 threads, passed in 944 s (15 min 44 s): the sign-off part in 240 s, global placement in 780 s, ``early`` in 94 s and detailed placement in 160 s, side by side as ``build/ci/times.txt`` lists them.
+
+``.ci/run`` from a fresh clone of commit adfe5b1, with an empty ``HOME`` and an empty build folder, at 15 threads, passed in 788 s (13 min 8 s).

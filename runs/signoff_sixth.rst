@@ -178,4 +178,8 @@ Not checked
 - The route spread between the two routings was not measured on run 20.
 - The sign-off DRC ran on 122 of the die's 609 windows, as the command chose them.
 - Every SRAM timing path, the SRAM power, the IR drop and the SRAM clock arrivals rest on typical-only views and are estimates.
-- CI was not run from a fresh clone. Its parts ran one by one at the commits above.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of commit adfe5b1, with an empty ``HOME`` and an empty build folder, at 15 threads, passed in 788 s: the sign-off part with coverage and mutants in 186 s, global placement in 622 s, ``early`` in 100 s and detailed placement in 162 s.

@@ -33,7 +33,7 @@ Every sign-off check and every project script passes on both revisions, but not 
 | Skew | 80 ps | 77.4 ps at SS, 57.3 ps at FF | 77.1 ps at SS, 56.9 ps at FF | `make clock-tree`, `eco-clock-tree` |
 | IR drop | 3% per rail | 1.68% on VDD, 1.23% on VSS (estimate) | 1.74% on VDD, 1.27% on VSS (estimate) | runs 21 and 22 |
 | Power | | 94.6 mW at TT on the workload (estimate) | 97.8 mW at TT (estimate) | runs 21 and 22 |
-| CI | 20 minutes | 15 min 44 s from a clean clone with an empty HOME at 12 threads, at commit 87b3d03; not run again from a clean clone since | | `.ci/run` |
+| CI | 20 minutes | 13 min 8 s from a clean clone with an empty HOME at 15 threads | | `.ci/run` at commit adfe5b1 |
 | Build time | | 3 min of synthesis and 173 min from the netlist to the final base at 13 threads, with two full routings (run 20) | about 75 min from the base to the ECO's final database at 9 threads, beside the base's sign-off | runs 20 and 21 |
 
 ## What is closed
@@ -49,7 +49,7 @@ Every sign-off check and every project script passes on both revisions, but not 
 - Configuration beats transferred during a zero fill act from their transfer, and the bench's `config` run checks loads, register writes and CONTROL written in a fill, against the model (`runs/signoff_sixth.rst`).
 - The delivered constraints time `test_mode` in both modes, so that a session with the kit's Liberty times every register (`make gate-timing`, `gate-timing-eco`).
 - The hand-off views of both revisions (`make views-base` in run 21 and `make views-eco` in run 22, from their databases).
-- CI within its 20-minute aim (15 min 44 s from a clean clone of commit 87b3d03). Its parts were run one by one on the current commits: the sign-off part with coverage and mutants, the model tests, `signoff run --early` and the floorplan and scan check on run 20's placement, all passing.
+- CI within its 20-minute aim (13 min 8 s from a clean clone of commit adfe5b1 with an empty HOME at 15 threads).
 
 ## What is open
 
